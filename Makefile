@@ -1,0 +1,28 @@
+# Makalu-L1D build, test and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+CONFIG := signoff/makalu_l1d.toml
+SIGNOFF_CORES ?= 8
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help test function ci signoff
+
+help:
+	@echo "make test       own tests, then lock, design and bench through signoff"
+	@echo "make function   bench, mutants and coverage through signoff"
+	@echo "make place      flow through global placement"
+	@echo "make early      signoff --early on the placed database"
+	@echo "make ci         everything that CI runs"
+	@echo "make model      Murphi models (outside CI)"
+	@echo "make signoff    clean rebuild to GDS and the whole sign-off run"
+
+# own tests
+test: own-tests
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff-function
+
+ci: test function place check-floorplan check-floorplan-fails early
