@@ -1,0 +1,95 @@
+==========================
+Makalu-L1D integration
+==========================
+
+The bank is delivered as one hardened block, ``makalu_l1d``, placed four times per core
+and 32 times on the chip. It routes on M1 to M7 only, so the chip's M8 and M9 run over
+it. The base revision and the final drop have the same outline, pins and macro
+placement, so nothing in these notes changes between them.
+
+Placement and pins
+==================
+
+Each edge serves one neighbour. The west edge faces the address and store-queue logic
+(requests, store responses, clocks and resets), the east edge the register file across
+the integer cluster (load return), the south edge the L2 (fill and eviction) and the
+north edge the register master and the scan controller. West and east pins are on M4
+and M6, north and south pins on M5 and M7. The interface document gives every port and
+its budget outside the block.
+
+L2 links
+========
+
+Both L2 ports carry address bits [39:8] without the bank bits [7:6]. The cluster adds
+the bank number to every eviction and routes each fill to its bank by the same bits.
+
+The L2 must take eviction beats whatever the fill port is doing. A fill whose victim is
+in M holds its first beat in the bank until the victim's last eviction beat has been
+taken, so an L2 that made ``evict_ready`` wait for fill progress would stall both sides.
+The L2 must never fill a line that the bank holds in M, and it sends both beats of a fill
+with the same address and state (S, E or M).
+
+When the bank's ``rst_n`` cuts an eviction, beat 1 never arrives. The L2 discards a line
+whose last beat did not arrive, and it knows the line was cut either from the bank's
+reset or from the next eviction, which always starts with beat 0 (``evict_last`` = 0).
+On the fill side, the L2 may still send the second beat of a line whose first beat the
+bank took before its reset. The bank takes and drops it, so the L2 need not hold it
+back. A whole line sent after the reset is filled normally.
+
+The bank comes out of ``rst_n`` with every line invalid, and it sends no eviction for
+the lines it held before, including lines in M. Whatever tracks the bank's contents in
+the L2 must treat them as gone after a core-domain reset of the bank.
+
+Clocks and resets
+=================
+
+The cluster clock generator supplies ``clk`` at 960 MHz and ``reg_clk`` divided from it
+by exactly two, with a fixed phase in which every ``reg_clk`` rising edge coincides with
+a ``clk`` rising edge. The bank times every path between the two clocks as a synchronous
+path and contains no synchronizer, so a free-running or phase-shifted ``reg_clk`` is not
+allowed. Both clocks keep running while either reset is asserted.
+
+The cluster reset controller asserts and deasserts ``rst_n`` synchronously to ``clk``
+and ``reg_rst_n`` synchronously to ``reg_clk``, each within the 200 ps input budget,
+because the bank gates its ready outputs directly with the reset pins. Either reset may
+be asserted alone and in any order. After ``rst_n`` the bank initializes its tags and
+raises ``req_ready`` and ``fill_ready`` when it is done, and ``STATUS[0]`` shows the
+same. The register master's AXI4-Lite transactions in flight at ``reg_rst_n`` get no
+response, so the master must be reset with the register block or abandon them.
+
+Scan
+====
+
+The block holds 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are
+on ``clk`` and chain 15 on ``reg_clk``. The chip's test controller drives ``scan_en`` to
+1 and both clocks at 100 MHz in shift, with 3 ns allowed outside the block on each scan
+pin, and holds ``scan_en`` at 0 in functional operation. ``scan_en`` is also the test
+enable of the clock gates and holds the macros off during shift. Chains are ordered by
+placement, so their lengths and order come with each revision's netlist.
+
+Supply
+======
+
+``VDD`` and ``VSS`` are the block's M7 straps. The chip's M8 and M9 grid must connect
+to every M7 strap where it crosses one, since the block's static IR drop is analysed from
+those crossing points. The block keeps its drop within 3% of the supply on each rail with
+4 mW per data macro and 0.6 mW per tag macro. That 3% is the block's share only, because
+the drop in the chip's grid above it adds to it.
+
+Hand-off views
+==============
+
+The Makefile builds these views from the routed database of each revision.
+
+===============  ========================================================================
+View             Use
+===============  ========================================================================
+GDS              the block's layout for the chip's stream-out and physical checks
+LEF              abstract with the outline, pins by layer and routing blockages
+Liberty          timing model of the block's ports for chip-level timing
+netlist          Verilog netlist with scan chains, for chip simulation and equivalence
+SPEF             parasitics of the block's nets, for flat timing across the hierarchy
+SDC              constraints of the block in ``func`` and ``shift`` mode
+===============  ========================================================================
+
+Figures for timing, area and power are in the README and runs/.

@@ -1,0 +1,355 @@
+======================
+Makalu-L1D interface
+======================
+
+The bank talks to the core over a request port, a store response port and a load return
+port, to the L2 over a fill port and an eviction port, and to the cluster's register
+master over AXI4-Lite. Every link is valid/ready. This document gives what is seen at
+those pins, fully enough to check the bank from them alone. It covers the base revision
+with ``WAYS`` = 4 (3 is allowed and changes only the identification word and the victim
+rule).
+
+A transfer takes place at a rising edge at which both valid and ready are high. A sender
+keeps valid high and the payload steady until the transfer, and the bank does the same
+on its own outputs, except that a reset of its domain drops them (see Resets). No ready
+output depends on a valid input in the same cycle. The only paths from an input pin to
+an output pin inside one cycle run from the reset pins to the ready outputs. Cycle 0 is
+the cycle of the request transfer, and "cycle ``n``" counts ``clk`` cycles from it.
+
+Ports
+=====
+
+================  =====  ===========  ===================  ===============================
+Interface         Edge   Clock        Budget outside       Signals
+================  =====  ===========  ===================  ===============================
+clocks, resets    west                resets 200 ps in     ``clk``, ``rst_n``, ``reg_clk``,
+                                                           ``reg_rst_n``
+request           west   ``clk``      420 ps in and out    ``req_*``
+store response    west   ``clk``      420 ps in and out    ``st_*``
+load return       east   ``clk``      520 ps in and out    ``ld_*``
+L2 fill           south  ``clk``      470 ps in and out    ``fill_*``
+L2 eviction       south  ``clk``      470 ps in and out    ``evict_*``
+registers         north  ``reg_clk``  1,040 ps in and out  ``axi_*``
+scan              north  shift only   3 ns in and out      ``scan_*``
+================  =====  ===========  ===================  ===============================
+
+``clk`` runs at 960 MHz (1,041.6 ps). ``reg_clk`` runs at exactly twice that period,
+with its rising edges aligned with every other ``clk`` rising edge.
+
+In the signal tables, "in" and "out" are seen from the bank.
+
+=============  ===  =====  =====================================================
+Signal         Dir  Width  Meaning
+=============  ===  =====  =====================================================
+``clk``        in   1      core clock
+``rst_n``      in   1      core domain reset, active low, synchronous to ``clk``
+``reg_clk``    in   1      register clock, ``clk`` divided by two
+``reg_rst_n``  in   1      register block reset, active low, synchronous to
+                           ``reg_clk``
+``req_valid``  in   1      a request is offered
+``req_ready``  out  1      the bank takes a request at this edge if valid
+``req_write``  in   1      1 for a store, 0 for a load
+``req_addr``   in   40     byte address, bits [3:0] ignored
+``req_wdata``  in   128    store data, byte ``i`` on bits ``[8i+7:8i]``
+``req_be``     in   16     store byte enables, bit ``i`` for byte ``i``
+``st_valid``   out  1      a store response is offered
+``st_miss``    out  1      1 if the store missed and changed nothing
+``st_ready``   in   1      the core takes the store response
+``ld_valid``   out  1      a load return is offered
+``ld_miss``    out  1      1 if the load missed
+``ld_data``    out  128    the chunk, byte ``i`` on bits ``[8i+7:8i]``
+``ld_ready``   in   1      the core takes the load return
+=============  ===  =====  =====================================================
+
+=================  ===  =====  ====================================================
+Signal             Dir  Width  Meaning
+=================  ===  =====  ====================================================
+``fill_valid``     in   1      a fill beat is offered
+``fill_ready``     out  1      the bank takes a fill beat at this edge if valid
+``fill_addr``      in   32     line address bits [39:8] (tag and set)
+``fill_state``     in   2      state of the line: S, E or M
+``fill_last``      in   1      0 on beat 0, 1 on beat 1
+``fill_data``      in   256    32 bytes of the line
+``evict_valid``    out  1      an eviction beat is offered
+``evict_ready``    in   1      the L2 takes an eviction beat
+``evict_addr``     out  32     line address bits [39:8] (tag and set)
+``evict_last``     out  1      0 on beat 0, 1 on beat 1
+``evict_data``     out  256    32 bytes of the line
+=================  ===  =====  ====================================================
+
+=================  ===  =====  ====================================================
+Signal             Dir  Width  Meaning
+=================  ===  =====  ====================================================
+``axi_awvalid``    in   1      write address offered
+``axi_awready``    out  1      write address taken
+``axi_awaddr``     in   12     byte address of the write
+``axi_awprot``     in   3      ignored
+``axi_wvalid``     in   1      write data offered
+``axi_wready``     out  1      write data taken
+``axi_wdata``      in   32     write data
+``axi_wstrb``      in   4      byte strobes, bit ``i`` for ``axi_wdata[8i+7:8i]``
+``axi_bvalid``     out  1      write response offered
+``axi_bready``     in   1      write response taken
+``axi_bresp``      out  2      OKAY (2'b00) or SLVERR (2'b10)
+``axi_arvalid``    in   1      read address offered
+``axi_arready``    out  1      read address taken
+``axi_araddr``     in   12     byte address of the read
+``axi_arprot``     in   3      ignored
+``axi_rvalid``     out  1      read data offered
+``axi_rready``     in   1      read data taken
+``axi_rdata``      out  32     read data
+``axi_rresp``      out  2      OKAY (2'b00) or SLVERR (2'b10)
+``scan_en``        in   1      1 in shift mode, 0 in functional operation
+``scan_in``        in   16     chain inputs, bit ``i`` for chain ``i``
+``scan_out``       out  16     chain outputs, bit ``i`` for chain ``i``
+=================  ===  =====  ====================================================
+
+Address and data
+================
+
+A request addresses one 16-byte chunk. Bits [5:4] pick the chunk in the 64-byte line,
+bits [13:8] the set and bits [39:14] the 26-bit tag. Bits [7:6] select the bank outside
+and are ignored, and so are bits [3:0]. The L2 ports carry bits [39:8] only, and the
+cluster adds the bank number.
+
+A load returns the whole aligned chunk, and ignores ``req_be`` and ``req_wdata``. A store
+writes byte ``i`` of the chunk from ``req_wdata[8i+7:8i]`` where ``req_be[i]`` is 1. A
+store with ``req_be`` = 0 is legal and behaves as a silent store. A fill or eviction beat
+``b`` carries line bytes ``32b`` to ``32b+31``, with line byte ``32b+i`` on bits
+``[8i+7:8i]``, so bits [127:0] hold chunk ``2b`` and bits [255:128] chunk ``2b+1``.
+
+For example, a load of 0x0A_1234_5E98 returns chunk 1 of line 0x0A12345E, and byte 8 of
+that chunk on ``ld_data[71:64]``. In beat 0 of a fill of that line the same byte is on
+``fill_data[199:192]``.
+
+Hits and misses
+===============
+
+Each line is in state I, S, E or M. A request looks up its set. A way hits when its
+tag equals the request's tag and its state is not I.
+
+==========  =============================  ==============================================
+State       Load                           Store
+==========  =============================  ==============================================
+no match    ``ld_miss`` = 1                ``st_miss`` = 1, nothing changes
+I           ``ld_miss`` = 1                ``st_miss`` = 1, nothing changes
+S           hit, data returned             ``st_miss`` = 1, nothing changes
+E           hit, data returned             hit, E becomes M if some enabled byte changed
+M           hit, data returned             hit, stays M
+==========  =============================  ==============================================
+
+When ``ld_miss`` is 1, ``ld_data`` is undefined and must not be checked. After a store
+miss the core fetches the line (a fill in E or M) and replays the store. A store hit that
+changes no byte (a silent store) leaves the line's state as it was.
+
+Flow control and latency
+========================
+
+The bank reserves a return slot for each load and a response slot for each store at
+acceptance. A request is outstanding from its acceptance until its response transfer.
+``req_ready`` is a registered signal ANDed with the ``rst_n`` pin, and it is low while
+any of these holds:
+
+* the skid register behind the request register is full
+* tag initialization after ``rst_n`` has not finished
+* six loads are outstanding
+* four stores are outstanding
+
+``req_ready`` does not depend on the type of the next request, so a full return queue
+also holds off stores. ``ld_ready`` and ``st_ready`` held low therefore lower
+``req_ready`` and never stall work already accepted. Both responses keep acceptance order
+among their own kind.
+
+A request is uncontended when nothing delays it. No swap, write-back or fill is waiting
+or in progress ahead of it, a load to the buffered set with load bypass off finds the
+buffer clean, and no older response of its kind is still waiting in its queue.
+
+=========================================  =============================================
+Event                                      Cycle
+=========================================  =============================================
+load, uncontended, hit or miss, from the   ``ld_valid`` first high in cycle 5
+arrays or the set buffer
+store, uncontended, to the buffered set    ``st_valid`` first high in cycle 2
+store to another set                       later, after the swap (the length is free)
+=========================================  =============================================
+
+The bank takes one request every cycle while the requests are loads, or stores to the
+buffered set, and ``ld_ready`` and ``st_ready`` stay high.
+
+Fill and eviction
+=================
+
+A line arrives as two fill beats, beat 0 (``fill_last`` = 0) and then beat 1
+(``fill_last`` = 1), with any number of idle cycles between them. ``fill_addr`` and
+``fill_state`` must be equal on both beats, and the bank takes them from beat 0.
+``fill_ready`` is the ``rst_n`` pin ANDed
+with a registered signal that is high when tag initialization has finished and the fill
+register is empty. A taken beat with ``fill_last`` = 0 starts a line, and the next taken
+beat is that line's beat 1. A taken beat with ``fill_last`` = 1 while no line is started
+is dropped.
+
+The bank places the line in its set by the first rule that applies:
+
+1. A way whose tag equals the fill's tag and whose state is not I is replaced in place,
+   without an eviction.
+2. Otherwise the lowest-numbered invalid way is used.
+3. Otherwise the pseudo-LRU victim is replaced.
+
+If the replaced way is in M, the bank sends it to the L2 as two eviction beats before it
+merges the fill. ``evict_addr`` is the victim's tag and set. Beat 0 carries chunks 0 and
+1, beat 1 chunks 2 and 3, and ``evict_valid`` stays high until each beat is taken. S and E
+victims are dropped without a transfer. Only lines in M are ever sent. After the line is
+placed it holds ``fill_state``.
+
+Each set has three pseudo-LRU bits, all 0 after ``rst_n``. Bit 0 chooses the pair (0 for
+ways 0 and 1, 1 for ways 2 and 3), bit 1 the way in the first pair (0 for way 0) and bit 2
+the way in the second pair (0 for way 2). A touch of way ``w`` sets the bits on its path
+to point away from ``w``:
+
+===========  =======  =======  =======
+Touched way  Bit 0    Bit 1    Bit 2
+===========  =======  =======  =======
+0            1        1        kept
+1            1        0        kept
+2            0        kept     1
+3            0        kept     0
+===========  =======  =======  =======
+
+Load hits (from the arrays or the buffer), store hits (silent ones too) and completed
+fills touch their way, in acceptance order. Misses touch nothing. With ``WAYS`` = 3 the
+second pair holds way 2 only and bit 2 is ignored.
+
+Where requests meet
+===================
+
+Stores and loads
+  Requests take effect in acceptance order. A load returns the bytes of every store
+  accepted before it that was answered with ``st_miss`` = 0, and of no store accepted
+  after it. A store answered with ``st_miss`` = 1 changes nothing, so a load after a
+  store to an S line returns the old bytes. Of two stores to one byte the younger wins.
+  The same holds for a load that directly follows a store in the next cycle, and for
+  loads served from the set buffer.
+
+Store to another set
+  The store waits while the bank writes the buffered set back (if it holds changed data)
+  and reads the new set, and then merges. ``req_ready`` may fall meanwhile. The order
+  above is unchanged, and loads of either set return the same bytes as without the
+  buffer.
+
+Fill against requests
+  A request that was answered (its ``ld_valid`` or ``st_valid`` first high) before beat
+  0 of a fill was taken is ordered before the fill. A request accepted after beat 1 was
+  taken is ordered after it. Any other request, accepted before beat 0 was taken and not
+  yet answered, or accepted while the line is being filled, may fall on either side, and
+  the order among those is free. Each request sees the line either whole before the fill
+  or whole after it, never a mix of the two beats.
+
+Eviction backpressure
+  The fill's beat 0 stays in the fill register, and ``fill_ready`` stays low, until the
+  last eviction beat of its victim has been taken. No request is processed while a line
+  is being filled, so ``req_ready`` falls once the skid register is full. The L2 must
+  take eviction beats whatever the state of the fill port, or the bank and the L2 wait
+  on each other.
+
+Fill of a line the bank holds
+  A fill whose tag is present in S or E replaces it in place (an upgrade) and evicts
+  nothing. The L2 never fills a line that the bank holds in M.
+
+Enables changed with a dirty buffer
+  The data a load returns and the outcome of every store never depend on the enables.
+  They change only the counters and the timing. With load bypass off, a load to the
+  buffered set writes changed data back first and then reads the arrays. With write
+  grouping off, changed data are written back as soon as no swap or fill is in progress,
+  whether or not a request waits. The bank applies a new setting between two requests.
+  A request accepted in or after the cycle in which ``axi_bvalid`` rises for the write,
+  with no other request outstanding and no fill waiting or open, sees the new setting.
+  Requests that overlap the write may see either.
+
+Register accesses
+  A read and a write of ``CTRL`` in flight together may be ordered either way. A counter
+  read during traffic may include or miss the events of the last few cycles. Once no
+  request is outstanding and no fill or eviction is waiting or open for four ``clk``
+  cycles, a read returns the exact count.
+
+Registers
+=========
+
+The register block runs on ``reg_clk``. An address is mapped only when it equals one of
+the offsets below, so every other address, unaligned ones included, is unmapped.
+
+========  =================  ======  ==============  =========================================
+Offset    Name               Access  Reset           Contents
+========  =================  ======  ==============  =========================================
+0x000     ``ID``             RO      0x4D4C0104      0x4D4C0100 + ``WAYS`` (0x4D4C0103 for 3)
+0x004     ``CTRL``           RW      0x00000007      [0] write grouping enable, [1] load bypass
+                                                     enable, [2] counter enable, others 0
+0x008     ``STATUS``         RO      0x00000000      [0] tag initialization done, 0 while
+                                                     ``rst_n`` is low, others 0
+0x100     ``LOADS``          RO      0               loads accepted
+0x104     ``LOAD_HITS``      RO      0               loads answered with ``ld_miss`` = 0
+0x108     ``BUFFER_LOADS``   RO      0               loads served from the set buffer, hit or miss
+0x10C     ``STORES``         RO      0               stores accepted
+0x110     ``STORE_HITS``     RO      0               stores answered with ``st_miss`` = 0
+0x114     ``SILENT_STORES``  RO      0               store hits that changed no byte
+0x118     ``WRITEBACKS``     RO      0               rows written from the buffer to the arrays
+0x11C     ``FILLS``          RO      0               fills completed
+0x120     ``EVICTIONS``      RO      0               lines sent, counted at the last beat
+0x124     ``STALLS``         RO      0               cycles with ``req_valid`` = 1 and
+                                                     ``req_ready`` = 0
+========  =================  ======  ==============  =========================================
+
+Counters are 32 bits, wrap, count on ``clk`` while ``CTRL[2]`` is 1, and are reset by
+``rst_n`` only. Every read of a counter while ``rst_n`` is low returns 0. Cycles of tag
+initialization with ``req_valid`` high count as stalls.
+
+``axi_awready`` and ``axi_wready`` are each high while that channel's holding register is
+empty and no write response is pending. The address and the data can arrive in either
+order or together. The write takes effect at the end of the first cycle in which both
+are held, and ``axi_bvalid`` is high from the next cycle until ``axi_bready``. Only
+``CTRL`` is writable, and ``axi_wstrb[0]`` enables its bits. A write to any other
+address changes nothing and returns ``axi_bresp`` = SLVERR (2'b10). ``axi_arready`` is high
+while no read response is pending, and ``axi_rvalid`` is high with the data from the
+cycle after the address transfer until ``axi_rready``. A read of an unmapped address
+returns 0 with ``axi_rresp`` = SLVERR. Every other response is OKAY (2'b00). All three
+readies are ANDed with the ``reg_rst_n`` pin.
+
+Resets
+======
+
+Each reset acts on its own domain, and the other domain keeps running. No ready output is
+high in a cycle in which its domain's reset pin is low, so no transfer into the bank
+completes at the edge that first samples a reset. Valid outputs are not gated and fall in
+the cycle after that edge, so a response transfer at that edge completes normally.
+
+======================  ============================================  ================================
+Reset                   Dropped                                       Keeps running
+======================  ============================================  ================================
+``rst_n`` alone         every accepted request without a response,    the register block, ``CTRL``,
+                        queued responses, the set buffer and every    AXI transfers
+                        line (all ways become I), a fill beat held
+                        or half a line taken, an eviction in flight,
+                        counters and pseudo-LRU bits
+``reg_rst_n`` alone     AXI transfers in flight (no response),        requests, fills, evictions,
+                        ``CTRL`` (back to 0x7)                        counters
+======================  ============================================  ================================
+
+After ``rst_n`` the bank writes state I into every tag, one set a cycle, and holds
+``req_ready`` and ``fill_ready`` low until it finishes (about 65 cycles). A request or
+fill beat offered in the first cycle after ``rst_n`` rises waits for that and is then
+taken normally, and ``STATUS[0]`` reads 1 from then on. Lines the bank held before the reset are gone, and no eviction is sent for them.
+
+An eviction cut by ``rst_n`` is not resumed. If beat 0 was taken, beat 1 never follows,
+and the next eviction starts with beat 0. On the fill port, a line whose beat 0 was taken
+before the reset is lost. If the L2 then offers its beat 1, the bank takes and drops it.
+A whole line offered after the reset is filled normally.
+
+After ``reg_rst_n`` the enables are all on again and reach the bank between two
+requests. AXI transfers offered in the first cycle after ``reg_rst_n`` rises are taken.
+
+Scan
+====
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chain ``i`` shifts from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk`` flops and chain 15 holds
+``reg_clk`` flops. While ``scan_en`` is 1 the macros are neither read nor written, and
+every clock gate is open.

@@ -1,0 +1,26 @@
+// Data array macro wrapper, 64 rows of 256 bits
+module makalu_data_ram (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  // macro held off during scan shift
+  logic chip_enable;
+
+  assign chip_enable = ce & ~scan_en;
+
+  fakeram7_64x256 macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule
