@@ -1,6 +1,7 @@
-// In-order queue whose head entry drives the outputs straight from flops. Entries are kept
-// packed towards the head and move down one place on every pop, so the head is always entry 0.
-// A push writes the first entry left free after that move.
+// In-order queue whose head register drives the outputs straight from flops. The other entries
+// form a ring addressed by read and write pointers, so a pop touches only the head and the
+// pointers, and the output ready (a port with a short budget) fans out to the head alone.
+// A push into an empty queue goes straight to the head and shows on the next cycle.
 module makalu_fifo #(
   parameter int WIDTH = 1,
   parameter int DEPTH = 4
@@ -17,69 +18,76 @@ module makalu_fifo #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [DEPTH-1:0]            valid;
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  localparam int RING = DEPTH - 1;
+  localparam int POINTER_BITS = RING > 1 ? $clog2(RING) : 1;
+
+  logic                         head_valid;
+  logic [WIDTH-1:0]             head;
+  logic [RING-1:0][WIDTH-1:0]   ring;
+  logic [POINTER_BITS-1:0]      read_pointer;
+  logic [POINTER_BITS-1:0]      write_pointer;
+  logic [$clog2(DEPTH):0]       ring_count;
 
   logic push;
   logic pop;
+  logic ring_empty;
+  logic head_free;
+  logic ring_to_head;
+  logic push_to_head;
+  logic push_to_ring;
 
-  assign in_ready = ~valid[DEPTH-1];
-  assign out_valid = valid[0];
-  assign out_data = entry[0];
+  assign out_valid = head_valid;
+  assign out_data = head;
+  assign in_ready = ring_count < ($clog2(DEPTH) + 1)'(RING) | ~head_valid;
 
   assign push = in_valid & in_ready;
-  assign pop = out_valid & out_ready;
+  assign pop = head_valid & out_ready;
+  assign ring_empty = ring_count == '0;
+  assign head_free = ~head_valid | pop;
+  assign ring_to_head = head_free & ~ring_empty;
+  assign push_to_head = head_free & ring_empty & push;
+  assign push_to_ring = push & ~push_to_head;
 
-  // contents after the pop
-  logic [DEPTH-1:0]            kept_valid;
-  logic [DEPTH-1:0][WIDTH-1:0] kept_data;
-
-  assign kept_valid = pop ? valid >> 1 : valid;
-
-  for (genvar i = 0; i < DEPTH; i++) begin : shift
-    if (i == DEPTH - 1) begin : last
-      assign kept_data[i] = entry[i];
-    end else begin : inner
-      assign kept_data[i] = pop ? entry[i + 1] : entry[i];
-    end
-  end
-
-  // first free entry takes the push
-  logic [DEPTH-1:0] write;
-
-  for (genvar i = 0; i < DEPTH; i++) begin : place
-    if (i == 0) begin : head
-      assign write[i] = push & ~kept_valid[i];
-    end else begin : body
-      assign write[i] = push & ~kept_valid[i] & kept_valid[i - 1];
-    end
-  end
-
+  // head
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      valid <= kept_valid | write;
-    end
-  end
-
-  // The head is reset so that the outputs are known from the first cycle after reset.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry[0] <= '0;
-    end else if (write[0]) begin
-      entry[0] <= in_data;
+      head_valid <= 1'b0;
+      head <= '0;
+    end else if (ring_to_head) begin
+      head_valid <= 1'b1;
+      head <= ring[read_pointer];
+    end else if (push_to_head) begin
+      head_valid <= 1'b1;
+      head <= in_data;
     end else if (pop) begin
-      entry[0] <= kept_data[0];
+      head_valid <= 1'b0;
     end
   end
 
-  for (genvar i = 1; i < DEPTH; i++) begin : store
+  // ring pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      ring_count <= '0;
+    end else begin
+      if (ring_to_head) begin
+        read_pointer <= read_pointer == POINTER_BITS'(RING - 1) ? '0 : read_pointer + 1'b1;
+      end
+
+      if (push_to_ring) begin
+        write_pointer <= write_pointer == POINTER_BITS'(RING - 1) ? '0 : write_pointer + 1'b1;
+      end
+
+      ring_count <= ring_count + ($clog2(DEPTH) + 1)'(push_to_ring) - ($clog2(DEPTH) + 1)'(ring_to_head);
+    end
+  end
+
+  // ring entries
+  for (genvar i = 0; i < RING; i++) begin : entry
     always_ff @(posedge clk) begin
-      if (write[i]) begin
-        entry[i] <= in_data;
-      end else if (pop) begin
-        entry[i] <= kept_data[i];
+      if (push_to_ring && write_pointer == POINTER_BITS'(i)) begin
+        ring[i] <= in_data;
       end
     end
   end
