@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help test function ci signoff
+.PHONY: help own-tests test function ci signoff
 
 help:
 	@echo "make test       own tests, then lock, design and bench through signoff"
@@ -18,7 +18,11 @@ help:
 	@echo "make model      Murphi models (outside CI)"
 	@echo "make signoff    clean rebuild to GDS and the whole sign-off run"
 
-# own tests
+# own tests: the committed case files are what the reference model writes
+own-tests:
+	python3 model/make_cases.py --out build/cases-check
+	diff -r build/cases-check tests/cases
+
 test: own-tests
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-bench
 
