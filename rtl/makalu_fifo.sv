@@ -83,10 +83,11 @@ module makalu_fifo #(
     end
   end
 
-  // ring entries
+  // Every push writes the entry at the write pointer, and only the pointer decides whether it
+  // stays, so that out_ready reaches the head and the pointers and no entry.
   for (genvar i = 0; i < RING; i++) begin : entry
     always_ff @(posedge clk) begin
-      if (push_to_ring && write_pointer == POINTER_BITS'(i)) begin
+      if (push && write_pointer == POINTER_BITS'(i)) begin
         ring[i] <= in_data;
       end
     end
