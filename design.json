@@ -17,16 +17,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0416, "target_ns": 1.0416},
-    {"port": "reg_clk", "period_ns": 2.0832, "target_ns": 2.0832}
+    {
+      "port": "clk",
+      "period_ns": 1.0416,
+      "target_ns": 1.0416
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 2.0832,
+      "target_ns": 2.0832
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "makalu_l1d_tb",
-    "files": ["tb/makalu_tb_pkg.sv", "tb/makalu_l1d_tb.sv"],
+    "files": [
+      "tb/makalu_tb_pkg.sv",
+      "tb/makalu_l1d_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=directed",
@@ -42,9 +65,25 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/makalu_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/makalu_l1d_func.sdc", "constraints/makalu_l1d_shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Performance and Power Solutions for Caches Using 8T SRAM Cells"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/makalu_l1d_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Performance and Power Solutions for Caches Using 8T SRAM Cells"
+    ]
+  }
 }

@@ -42,7 +42,7 @@ synchronous ``clk`` to ``reg_clk`` path.
 The units are:
 
 * the request register, one skid register and the access scheduler
-* the tag macros with the tag read register, the buffer's tag copy, compare and
+* the tag macros with the buffer's tag copy, compare and
   pseudo-LRU bits in flops
 * eight slices, each with its data macro, macro input registers, 256 bits of row read
   register, 256 bits of set buffer with merge and silent-store detect, two snapshot
@@ -192,9 +192,10 @@ Cycle      Work
            for all tag macros, at address 5.
 ``k+1``    The macros write set 5, and the read operation for set 9 is loaded.
 ``k+2``    The macros read set 9.
-``k+3``    The row read register and the tag read register capture set 9.
-``k+4``    The buffer takes the row read register and the tag copy the tag read
-           register. The buffer set becomes 9, dirty is cleared and valid is set.
+``k+3``    The row read register captures set 9, and the tag copy takes the tag
+           macros' output directly.
+``k+4``    The buffer takes the row read register. The buffer set becomes 9, dirty is
+           cleared and valid is set.
 ``k+5``    The store retries in P1, hits and merges.
 =========  ============================================================================
 

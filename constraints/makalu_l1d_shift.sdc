@@ -1,0 +1,59 @@
+# Makalu-L1D scan shift mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# clocks, both at 100 MHz and in phase
+set shift_period 10000
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name reg_clk -period $shift_period [get_ports reg_clk]
+
+set_clock_uncertainty -setup 31 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have a typical view only, so they take 10%.
+set macro_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# scan enable
+# Held high, so every flop shifts and the macros' chip enables stay off.
+set_case_analysis 1 [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets, counted from the mean clock arrival at the registers
+set clk_outside [at_mean_arrival clk]
+set reg_outside [at_mean_arrival reg_clk]
+set shift_budget 3000
+
+# clk ports and chains 0 to 14
+set clk_inputs [get_ports {rst_n req_valid req_write req_addr[*] req_wdata[*] req_be[*] st_ready
+  ld_ready fill_valid fill_addr[*] fill_state[*] fill_last fill_data[*] evict_ready scan_en
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set clk_outputs [get_ports {req_ready st_valid st_miss ld_valid ld_miss ld_data[*] fill_ready
+  evict_valid evict_addr[*] evict_last evict_data[*] scan_out[0] scan_out[1] scan_out[2]
+  scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+  scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$clk_outside -max $shift_budget $clk_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_inputs
+set_output_delay {*}$clk_outside -max $shift_budget $clk_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_outputs
+
+# reg_clk ports and chain 15
+set reg_inputs [get_ports {reg_rst_n axi_awvalid axi_awaddr[*] axi_awprot[*] axi_wvalid
+  axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_arprot[*] axi_rready
+  scan_in[15]}]
+set reg_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid
+  axi_rdata[*] axi_rresp[*] scan_out[15]}]
+set_input_delay {*}$reg_outside -max $shift_budget $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+set_output_delay {*}$reg_outside -max $shift_budget $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs

@@ -1,0 +1,60 @@
+# Makalu-L1D flow settings for OpenROAD-flow-scripts on ASAP7
+export DESIGN_NAME = makalu_l1d
+export DESIGN_NICKNAME = makalu_l1d
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow
+
+# Runs repeat exactly only at a fixed thread count.
+export NUM_CORES = 8
+
+# design
+export WAYS ?= 4
+export VERILOG_TOP_PARAMS = WAYS $(WAYS)
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/makalu_l1d_func.sdc
+export SCAN_ENABLE_FREE = 1
+
+# macros
+MACRO_NAMES = fakeram7_64x256 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1041.6
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The platform sets the list after this file is read, so it is overridden here. DFFHQx4 has
+# no scan twin, and the other entries are the platform's own.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# floorplan
+# Sized from the first synthesis (flow/core_size.py): the scan netlist's 6,592.5 um2 of cells
+# are 44% of the core outside the macros' 12,799.9 um2. The outline is 1.5 times wider than
+# tall, and the west and east margins take up the rounding of the height to the track grid.
+export DIE_AREA ?= 0 0 208.980 139.32
+export CORE_AREA ?= 1.566 2.16 207.414 137.16
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl

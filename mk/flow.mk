@@ -1,0 +1,98 @@
+# Flow through placement with OpenROAD-flow-scripts, and the floorplan checks
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+WAYS ?= 4
+
+FLOW_WORK := build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/makalu_l1d/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/makalu_l1d/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) WAYS=$(WAYS)
+OPENROAD_PYTHON = openroad -python -no_splash -exit
+
+# stage inputs
+# config.mk lists its settings stage by stage, and a stage reads it up to the next heading.
+FLOW_RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
+SYNTH_INPUTS = $(FLOW_RTL) flow/synth.tcl constraints/makalu_l1d_func.sdc
+FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/supplies.tcl flow/place_checks.tcl flow/place_report.tcl
+
+.PHONY: synth floorplan place core-size check-floorplan check-floorplan-fails FORCE
+
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+place: $(FLOW_STAMPS)/place.done
+
+# A stage reruns when the content of its inputs, or of the stage before it, changes. Each
+# hash file is rewritten only when the hash differs, so a newer date alone reruns nothing.
+define content_hash
+	@mkdir -p $(@D)
+	@{ echo "WAYS=$(WAYS) $(FLOW_RTL)"; sed '/^# $(2)$$/,$$d' flow/config.mk; cat $(1); } \
+		| sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_STAMPS)/synth.hash: FORCE
+	$(call content_hash,$(SYNTH_INPUTS),floorplan)
+
+$(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.done FORCE
+	$(call content_hash,$(FLOW_STAMPS)/synth.hash $(FLOORPLAN_INPUTS),placement)
+
+$(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.done FORCE
+	$(call content_hash,$(FLOW_STAMPS)/floorplan.hash $(PLACE_INPUTS),end)
+
+# synthesis
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+	@grep "cells$$" $(FLOW_REPORTS)/synth_stat.txt | head -1
+	touch $@
+
+# the core size that puts the scan netlist at 44% outside the macros
+core-size: synth
+	$(OPENROAD_PYTHON) flow/core_size.py $(FLOW_RESULTS)/1_synth.odb
+
+# floorplan, macros, taps, grid and scan swap
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+	touch $@
+
+# placement, then the checks that stop the flow, and the summary with its picture
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_6_place_checks
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_7_place_report
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/placed.odb
+	touch $@
+
+# floorplan and scan targets on the placed design
+check-floorplan: place
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/placed.odb \
+		--synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk
+
+# The same check on a copy with one north data macro turned to face away from the band must
+# fail, and name that macro.
+check-floorplan-fails: place
+	@mkdir -p $(FLOW_WORK)/altered
+	printf '%s\n' 'read_db $(FLOW_RESULTS)/placed.odb' \
+		'foreach inst [[ord::get_db_block] getInsts] {' \
+		'  if {[[$$inst getMaster] getName] eq "fakeram7_64x256" && [$$inst getOrient] eq "R180"} {' \
+		'    $$inst setPlacementStatus PLACED' \
+		'    $$inst setOrient R0' \
+		'    $$inst setPlacementStatus FIRM' \
+		'    break' \
+		'  }' \
+		'}' \
+		'write_db $(FLOW_WORK)/altered/placed.odb' > $(FLOW_WORK)/altered/alter.tcl
+	openroad -no_splash -exit $(FLOW_WORK)/altered/alter.tcl
+	@$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(FLOW_WORK)/altered/placed.odb \
+		--synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk > $(FLOW_WORK)/altered/check.log 2>&1; \
+	status=$$?; grep "^FAIL" $(FLOW_WORK)/altered/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL: slice [4-7] macro is R0" $(FLOW_WORK)/altered/check.log; then \
+		echo "check_floorplan.py failed on the altered floorplan, as it must"; \
+	else echo "check_floorplan.py did not fail on the altered floorplan (exit $$status)"; exit 1; fi
+
+FORCE:
