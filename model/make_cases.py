@@ -378,7 +378,7 @@ def victim_during_fill_gap(script):
     script.load(ways[0], 0)
     script.load(ways[2], 1)
     script.quiet()
-    victim = ways[script.bank.plru_victim(7)]
+    victim = line_in_way(script, 7, script.bank.plru_victim(7))
     victim_data = bytes(script.bank.truth_line(victim))
     incoming = script.new_line(7)
     script.fill(incoming, EXCLUSIVE, hold=True)
@@ -404,7 +404,7 @@ def victim_during_fill_gap(script):
     # clean victim, dropped without eviction
     ways = fill_set(script, 8, (EXCLUSIVE, SHARED, EXCLUSIVE, SHARED))
     script.quiet()
-    victim = ways[script.bank.plru_victim(8)]
+    victim = line_in_way(script, 8, script.bank.plru_victim(8))
     incoming = script.new_line(8)
     script.fill(incoming, SHARED, hold=True)
     script.emit(FILL_OPEN)
@@ -538,6 +538,23 @@ def plru_back_to_back_touches(script):
     script.check_counters()
 
 
+def plru_every_set(script):
+    script.case("plru_every_set")
+    # A fault in one set's pseudo-LRU bits shows only in that set, so every set gets a fill
+    # whose victim depends on the last two touches: way 1, then way 2, leaves way 0. It runs
+    # first, while no fill overlapping requests has left a set's bits open to either order.
+    for set_index in range(model.SETS):
+        fill_set(script, set_index, (MODIFIED,) * 4)
+        script.quiet()
+        script.load(line_in_way(script, set_index, 1), 0)
+        script.quiet()
+        script.load(line_in_way(script, set_index, 2), 0)
+        script.quiet()
+        script.fill(script.new_line(set_index), MODIFIED)
+    script.quiet()
+    script.check_counters()
+
+
 def outstanding_limits(script):
     script.case("outstanding_limits")
     lines = fill_set(script, 60, (EXCLUSIVE, EXCLUSIVE))
@@ -661,6 +678,7 @@ def murphi_mutation_one_snapshot(script):
 
 
 DIRECTED = (
+    plru_every_set,
     writeback_after_changing_store,
     writeback_before_fill,
     back_to_back_buffer_loads,
