@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help own-tests test function ci signoff
+.PHONY: help own-tests test function ci early
 
 help:
 	@echo "make test       own tests, then lock, design and bench through signoff"
@@ -30,3 +30,7 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff-function
 
 ci: test function place check-floorplan check-floorplan-fails early
+
+# constraints and taps on the placed database, as CI runs them
+early: place
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/placed.odb -j $(SIGNOFF_CORES) --out build/signoff-early

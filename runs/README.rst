@@ -1,0 +1,29 @@
+====
+Runs
+====
+
+Every run that decided something has a record here. Slack is setup at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, 10% on the macros and 31 ps of setup uncertainty.
+Placement rows use placement parasitics and ideal clocks, and hold there is before any
+hold repair. Area is the placed standard-cell area without taps and fill.
+
+==========  ========  ==================  ========  =======  ===========  ========  =====  ==========
+Run         RTL       Stage reached       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC    Area (um2)
+==========  ========  ==================  ========  =======  ===========  ========  =====  ==========
+place-1     f98facd   global placement    -16.2     -574      -11.9       not run   --     6,614.1
+place-3     69df16e   global placement    +13.4     0         -12.1       0         --     6,600.4
+place-4     af2bcc5   global placement    +13.3     0         -12.3       0         --     6,598.9
+==========  ========  ==================  ========  =======  ===========  ========  =====  ==========
+
+place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
+place-4 reads -11.8 ps (one endpoint). place-1's figures leave out setup paths from
+``scan_en``, which the flow left free at the 1 ns period; the flow's constraints now cut
+those, since ``scan_en`` is held at 0 in ``func`` and shifts at 10 ns.
+
+``signoff.csv`` holds the figures of the last recorded sign-off run (``signoff run --record``).
+
+Records:
+
+* ``place-1.rst``: first placement of the full RTL
+* ``place-3.rst``: the return queue rebuilt as a ring, and what global-route parasitics showed
+* ``place-4.rst``: event pulses registered, ring entries written without ``ld_ready``
