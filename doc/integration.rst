@@ -36,6 +36,13 @@ On the fill side, the L2 may still send the second beat of a line whose first be
 bank took before its reset. The bank takes and drops it, so the L2 need not hold it
 back. A whole line sent after the reset is filled normally.
 
+The core's miss tracking must keep two rules, which the message model showed are needed
+to keep the L2 from filling a line that the bank holds in M. A fetch stays outstanding
+until the last beat of its fill has been taken, and a line never has two fetches
+outstanding. A miss answered for a request that the bank accepted before the last beat of
+a fill of that line was taken is replayed without a new fetch. For example, a load miss
+held behind ``ld_ready`` = 0 while the fill of its line completes is replayed, and hits.
+
 The bank comes out of ``rst_n`` with every line invalid, and it sends no eviction for
 the lines it held before, including lines in M. Whatever tracks the bank's contents in
 the L2 must treat them as gone after a core-domain reset of the bank.
