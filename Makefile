@@ -11,7 +11,7 @@ include $(sort $(wildcard mk/*.mk))
 
 help:
 	@echo "make test       own tests, then lock, design and bench through signoff"
-	@echo "make function   bench, mutants and coverage through signoff"
+	@echo "make function   bench, coverage and mutants through signoff"
 	@echo "make place      flow through global placement"
 	@echo "make early      signoff --early on the placed database"
 	@echo "make ci         everything that CI runs"
@@ -27,7 +27,7 @@ test: own-tests
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-function
 
 ci: test function place check-floorplan check-floorplan-fails early
 

@@ -58,3 +58,30 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# clock tree
+# BUFx12-class buffers. The macros are taken off the clock nets while the tree is built and
+# hung back on it afterwards, where POST_CTS_TCL also repairs timing at both corners.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_repair.tcl
+export FUNC_SDC = $(PROJECT_DIR)/constraints/makalu_l1d_func.sdc
+export MACRO_CLOCK_ADVANCE = 40
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+# Signals on M2 to M7, as for the floorplan, with the platform's layer adjustment
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl
+
+# detailed route
+
+# finish
+# The drop is judged from the chip grid's feed points at sign-off, so the flow's own analysis,
+# which feeds the whole M7 pin, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# flow/final_summary.tcl reports both corners on the extracted parasitics, so the flow's own
+# metrics of the last stage are left out.
+export SKIP_REPORT_METRICS = 1

@@ -67,13 +67,15 @@ proc place_row {edge names center pitch layers} {
 
 # west edge, request and store response in the center band
 # Store data and byte enables of slices 0 to 3 lie south of the request controls, 4 to 7 north.
-set west {}
+# rst_n leads the row at its south end, next to fill_ready's corner, because the gate between
+# the two pins has only the resets' budget.
+set west {rst_n}
 for {set slice 0} {$slice < 4} {incr slice} {
   lappend west {*}[bits req_wdata [expr {16 * $slice}] [expr {16 * $slice + 15}]]
   lappend west {*}[bits req_be [expr {2 * $slice}] [expr {2 * $slice + 1}]]
 }
 lappend west st_valid st_miss st_ready req_valid req_ready req_write {*}[bits req_addr 0 19]
-lappend west clk rst_n {*}[bits req_addr 20 39]
+lappend west clk {*}[bits req_addr 20 39]
 for {set slice 4} {$slice < 8} {incr slice} {
   lappend west {*}[bits req_wdata [expr {16 * $slice}] [expr {16 * $slice + 15}]]
   lappend west {*}[bits req_be [expr {2 * $slice}] [expr {2 * $slice + 1}]]
@@ -113,10 +115,14 @@ foreach slices {{0 1 4 5} {2 3 6 7}} center $channel_centers {
 }
 
 # south edge, fill and eviction control between the channels
-set south_control [list fill_valid fill_ready fill_last {*}[bits fill_state 0 1] {*}[bits fill_addr 8 39] \
+set south_control [list fill_valid fill_last {*}[bits fill_state 0 1] {*}[bits fill_addr 8 39] \
   evict_valid evict_ready evict_last {*}[bits evict_addr 8 39]]
 set die_center [expr {($die_llx + $die_urx) / 2}]
 place_row south $south_control $die_center $south_pitch {M5 M7}
+
+# fill_ready at the west end of the south edge
+# It is rst_n gated through one AND, a pin-to-pin path, so it stands at the corner nearest rst_n.
+place_row south {fill_ready} [expr {$core_llx + 1.0}] 0 {M5}
 
 # north edge, registers at the center on M5
 set axi {axi_awvalid axi_awready}

@@ -1,4 +1,4 @@
-# Flow through placement with OpenROAD-flow-scripts, and the floorplan checks
+# Flow with OpenROAD-flow-scripts to GDS, and the floorplan checks
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
@@ -18,12 +18,19 @@ FLOW_RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS = $(FLOW_RTL) flow/synth.tcl constraints/makalu_l1d_func.sdc
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/supplies.tcl flow/place_checks.tcl flow/place_report.tcl
+CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl flow/stage_report.tcl
+GRT_INPUTS = flow/global_route_report.tcl flow/stage_report.tcl
+FINAL_INPUTS = flow/final_summary.tcl flow/stage_report.tcl
 
-.PHONY: synth floorplan place core-size check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan place cts grt route final core-size check-floorplan check-floorplan-fails FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+grt: $(FLOW_STAMPS)/grt.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
 
 # A stage reruns when the content of its inputs, or of the stage before it, changes. Each
 # hash file is rewritten only when the hash differs, so a newer date alone reruns nothing.
@@ -41,7 +48,19 @@ $(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.done FORCE
 	$(call content_hash,$(FLOW_STAMPS)/synth.hash $(FLOORPLAN_INPUTS),placement)
 
 $(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.done FORCE
-	$(call content_hash,$(FLOW_STAMPS)/floorplan.hash $(PLACE_INPUTS),end)
+	$(call content_hash,$(FLOW_STAMPS)/floorplan.hash $(PLACE_INPUTS),clock tree)
+
+$(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.done FORCE
+	$(call content_hash,$(FLOW_STAMPS)/place.hash $(CTS_INPUTS),global route)
+
+$(FLOW_STAMPS)/grt.hash: $(FLOW_STAMPS)/cts.done FORCE
+	$(call content_hash,$(FLOW_STAMPS)/cts.hash $(GRT_INPUTS),detailed route)
+
+$(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
+	$(call content_hash,$(FLOW_STAMPS)/grt.hash,finish)
+
+$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.done FORCE
+	$(call content_hash,$(FLOW_STAMPS)/route.hash $(FINAL_INPUTS),end)
 
 # synthesis
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
@@ -66,6 +85,30 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_6_place_checks
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_7_place_report
 	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/placed.odb
+	touch $@
+
+# clock tree, then repair at both corners in POST_CTS_TCL
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+# global route, repair on its parasitics and antennas
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc
+	$(ORFS) do-grt
+	touch $@
+
+# detailed route and filler cells
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# final database with extraction, the GDS, and the summary with its picture
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_summary.tcl RUN_LOG_NAME_STEM=6_2_final_summary
 	touch $@
 
 # floorplan and scan targets on the placed design

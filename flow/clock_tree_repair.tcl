@@ -1,0 +1,146 @@
+# Macro clock pins back on the register tree, then timing repaired against the built tree
+source [file join [file dirname [info script]] stage_report.tcl]
+set block [ord::get_db_block]
+
+# constraints again, with propagated clocks and port budgets counted from the tree
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_input_of {inst} {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL"} {
+    return $clock_pin
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# clock arrival at a pin at the fast corner, in seconds, or empty where none is found
+proc fast_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    if {[dict exists $corners fast]} {
+      return [dict get $corners fast]
+    }
+  }
+  return ""
+}
+
+# the clock net that most of a macro's input registers hang on
+proc launching_clock_net {inst} {
+  set counts {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        break
+      }
+      set source [$driver getInst]
+      set clock_pin [$source findITerm CLK]
+      if {$clock_pin ne "NULL"} {
+        dict incr counts [[$clock_pin getNet] getName]
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+        break
+      }
+      set net [[clock_input_of $source] getNet]
+    }
+  }
+  set best ""
+  set most 0
+  dict for {name count} $counts {
+    if {$count > $most} {
+      set best $name
+      set most $count
+    }
+  }
+  return $best
+}
+
+# Each macro goes on the lowest net of the tree that is not behind a clock gate and is at
+# least MACRO_CLOCK_ADVANCE ps ahead of its input registers at the fast corner, which covers
+# most of its 50 ps input hold.
+set advance [expr {$::env(MACRO_CLOCK_ADVANCE) * 1e-12}]
+dict for {name original} $::macro_clock_nets {
+  set inst [$block findInst $name]
+  set leaf_name [launching_clock_net $inst]
+  if {$leaf_name eq ""} {
+    utl::warn FLW 941 "No input register found for macro $name, left on net $original."
+    [$inst findITerm clk] connect [$block findNet $original]
+    continue
+  }
+
+  # nets from the leaf up to the clock port, each with the pin through which the chain enters it
+  set net [$block findNet $leaf_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      break
+    }
+  }
+  set nets [list $net]
+  set pins [list $iterm]
+  set lowest 0
+  while {[set driver [driver_of $net]] ne ""} {
+    set source [$driver getInst]
+    set input [clock_input_of $source]
+    set net [$input getNet]
+    lappend nets $net
+    lappend pins $input
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      set lowest [expr {[llength $nets] - 1}]
+    }
+  }
+
+  set leaf_arrival [fast_arrival [lindex $pins 0]]
+  set chosen [expr {[llength $nets] - 1}]
+  set gained ""
+  for {set level $lowest} {$level < [llength $nets]} {incr level} {
+    set arrival [fast_arrival [lindex $pins $level]]
+    if {$leaf_arrival eq "" || $arrival eq ""} {
+      utl::warn FLW 943 "No clock arrival on net [[lindex $nets $level] getName], macro $name goes one stage above its gate."
+      set chosen [expr {min($lowest + 1, [llength $nets] - 1)}]
+      break
+    }
+    set gained [expr {($leaf_arrival - $arrival) * 1e12}]
+    if {$gained >= $::env(MACRO_CLOCK_ADVANCE)} {
+      set chosen $level
+      break
+    }
+  }
+  set net [lindex $nets $chosen]
+  [$inst findITerm clk] connect $net
+  utl::info FLW 942 "Macro $name on net [$net getName], $chosen stages above $leaf_name, $gained ps ahead at the fast corner."
+}
+estimate_parasitics -placement
+
+# setup, then hold, at the slow and fast corners
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+stage_report 4_cts

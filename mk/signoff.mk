@@ -1,0 +1,25 @@
+# Sign-off of the routed design, and the hand-off views
+
+VIEWS_DIR := build/views
+
+.PHONY: signoff views
+
+# Each stage is rebuilt as its inputs require, so an empty build/ rebuilds them all. Both the
+# command and the own checks always run, and the target fails if either fails.
+signoff: final
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-signoff OWN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+# Liberty is written in one session a corner, since with both loaded the fast model takes the
+# slow clock-to-output.
+views: final
+	@mkdir -p $(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow \
+		CORNERS=slow VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast \
+		CORNERS=fast VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/makalu_l1d.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/makalu_l1d.v
+	cp constraints/makalu_l1d_func.sdc constraints/makalu_l1d_shift.sdc $(VIEWS_DIR)/
