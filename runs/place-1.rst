@@ -1,6 +1,6 @@
-=======================================
+========================================
 place-1: first placement of the full RTL
-=======================================
+========================================
 
 The RTL of f98facd (45,972 cells at synthesis, ``WAYS`` = 4) went through synthesis, the
 floorplan, the scan swap, global placement, chain stitching, ``repair_design`` and detailed

@@ -7,18 +7,18 @@ floorplan 3, placement 14, checks and report 3). The placement checks passed (co
 complete, macros legal, supplies connected), and ``scripts/check_floorplan.py`` passed,
 with utilization as defined at 43.9%.
 
-=====================================  ==========  =====
-Stage at the slow corner               Slack (ps)  Depth
-=====================================  ==========  =====
-``rst_n`` pin to ``fill_ready`` pin    +13.3       4
+======================================  ==========  =====
+Stage at the slow corner                Slack (ps)  Depth
+======================================  ==========  =====
+``rst_n`` pin to ``fill_ready`` pin     +13.3       4
 P1 ``request_chunk`` to ``p2_changed``  +32.2       14
-``ld_ready`` pin to ``ld_data`` head   +69.3       7
-request pins to P0                     +186.3      9
-P3 tag macros to compare and LRU       +187.6      10
-P1 to byte clock-gate enables          +218.8      10
-P4 row read register to return queue   +357.8      9
-P2 macro input registers to macros     +673.0      3
-=====================================  ==========  =====
+``ld_ready`` pin to ``ld_data`` head    +69.3       7
+request pins to P0                      +186.3      9
+P3 tag macros to compare and LRU        +187.6      10
+P1 to byte clock-gate enables           +218.8      10
+P4 row read register to return queue    +357.8      9
+P2 macro input registers to macros      +673.0      3
+======================================  ==========  =====
 
 The report's own lines::
 
