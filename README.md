@@ -19,9 +19,9 @@ centre band, logic in the channels and the band.*
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1,041.6 ps), setup at SS 0.63 V 100 C with 5% OCV | WNS +13.3 ps, TNS 0 with placement parasitics and ideal clocks; -11.8 ps on one path with global-route parasitics | place-4 |
-| Hold | met at SS and FF | not judged yet: no clock tree (-12.3 ps before hold repair) | place-4 |
-| Size | about 46,000 cells, `WAYS` 3 or 4 | 45,972 cells at the first synthesis with `WAYS` = 4 (36,441 with 3), 46,422 now; `WAYS` = 4 | place-1, place-4 |
+| Clock | 960 MHz (1,041.6 ps), setup at SS 0.63 V 100 C with 5% OCV | WNS +2.7 ps, TNS 0 after the clock tree with global-route parasitics (+68.5 ps placed) | grt-1, place-5 |
+| Hold | met at SS and FF | +15.9 ps at SS and +9.5 ps at FF with global-route parasitics | grt-1 |
+| Size | about 46,000 cells, `WAYS` 3 or 4 | 45,972 cells at the first synthesis with `WAYS` = 4 (36,441 with 3), 46,422 now, 53,205 after the tree and hold repair; `WAYS` = 4 | place-1, place-4, grt-1 |
 | Utilization | scan netlist's cell area 44% of the core outside the macros | 43.9% | place-4 |
 | Outline | 1.5 times wider than tall | die 208.98 x 139.32 um, core 205.848 x 135.00 um | place-4 |
 | Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | bench workload, signoff `--only function` |
@@ -37,14 +37,17 @@ fakeram views, so every timing figure that involves a macro is an estimate.
 
 ## Status
 
-The RTL, the testbench and the flow through global placement are complete, and CI runs the
+The RTL, the testbench and the flow through global routing are complete, and CI runs the
 bench, coverage and mutants, the flow through placement, the floorplan check and the early
-sign-off run. The clock tree, routing, GDS and the full sign-off run are the next work, so
+sign-off run. Detailed routing, the GDS and the full sign-off run are the next work, so
 **the design is not signed off**. Open items:
 
-- Clock tree, hold repair, routing and GDS have not been run, so `signoff run` has judged
-  only the function group and the early checks.
-- The `rst_n` to `fill_ready` path misses by 11.8 ps with global-route parasitics.
+- Detailed routing had not converged when this was written (20,317 violations after its
+  first pass), so there is no GDS yet, and `signoff run` has judged only the function group
+  and the early checks.
+- The `clk` tree is long (mean arrival 360 ps at SS, against 118 ps for `reg_clk`), which
+  costs the crossing paths between the two clocks about 240 ps, and hold repair added 4,733
+  buffers, most on scan-in pins.
 - Three mutants survive that change nothing at an output: the reset value of one
   pseudo-LRU bit (every way is touched by its fill before a victim is chosen), the return
   queue's full guard (return slots are reserved, so the queue is never full), and the row
@@ -55,8 +58,8 @@ sign-off run. The clock tree, routing, GDS and the full sign-off run are the nex
   ([model/murphi/README.rst](model/murphi/README.rst)).
 - The bench never runs shift mode, `WAYS` = 3, or a counter wrap; `scripts/scan_shift.py`
   covers the chains on the netlist.
-- The flow through placement takes about 21 minutes, so CI runs longer than its 20-minute
-  aim.
+- The flow through placement takes about 21 minutes, so CI ran 31 minutes in a fresh
+  clone with an empty `HOME`, longer than its 20-minute aim.
 
 ## Building and testing
 
@@ -70,6 +73,9 @@ model writes, then runs the lock, design and bench checks through `signoff`. Oth
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching, with the checks that stop the flow |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets; `check-floorplan-fails` shows it fail on a turned macro |
 | `make early` | `signoff run --early` on the placed database |
+| `make cts`, `grt`, `route`, `final` | the flow stage by stage: clock tree with repair at both corners, global route, detailed route, fill and GDS |
+| `make signoff` | rebuilds to GDS, then runs `signoff run signoff/makalu_l1d.toml` and the own checks (hours) |
+| `make views` | hand-off views (GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF, SDC) |
 | `make ci` | everything CI runs (`.ci/run` calls it) |
 | `make model` | the two Murphi models (needs rumur; outside CI) |
 | `make scan-shift`, `x-check`, `slvt-share` | own checks on a database or netlist; each has a `-fails` target |
