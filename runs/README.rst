@@ -27,6 +27,8 @@ those, since ``scan_en`` is held at 0 in ``func`` and shifts at 10 ns.
 
 Records:
 
+* ``function-1.rst``: bench, coverage and mutants through ``signoff``, with the mutants that
+  survive
 * ``place-1.rst``: first placement of the full RTL
 * ``place-3.rst``: the return queue rebuilt as a ring, and what global-route parasitics showed
 * ``place-4.rst``: event pulses registered, ring entries written without ``ld_ready``

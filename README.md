@@ -24,13 +24,13 @@ centre band, logic in the channels and the band.*
 | Size | about 46,000 cells, `WAYS` 3 or 4 | 45,972 cells at the first synthesis with `WAYS` = 4 (36,441 with 3), 46,422 now, 53,205 after the tree and hold repair; `WAYS` = 4 | place-1, place-4, grt-1 |
 | Utilization | scan netlist's cell area 44% of the core outside the macros | 43.9% | place-4 |
 | Outline | 1.5 times wider than tall | die 208.98 x 139.32 um, core 205.848 x 135.00 um | place-4 |
-| Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | bench workload, signoff `--only function` |
-| Throughput | one request a cycle, 16 bytes a cycle | 1,000 accepted and 16,000 load bytes a kilocycle | bench workload |
+| Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | function-1 (workload run) |
+| Throughput | one request a cycle, 16 bytes a cycle | 1,000 accepted and 16,000 load bytes a kilocycle | function-1 (workload run) |
 | SLVT share | at most 32% of cells | 3.9% | place-4 |
 | Static IR drop | at most 3% per rail | not run yet | |
-| Bench | every run passes | 9 of 9 runs pass | signoff `--only function` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | signoff `--only function` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff `--only function` |
+| Bench | every run passes | 9 of 9 runs pass | function-1 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | function-1 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | function-1 |
 
 Run records are in [runs/](runs/README.rst). The macros' timing views are typical-only
 fakeram views, so every timing figure that involves a macro is an estimate.
@@ -48,7 +48,7 @@ sign-off run. Detailed routing, the GDS and the full sign-off run are the next w
 - The `clk` tree is long (mean arrival 360 ps at SS, against 118 ps for `reg_clk`), which
   costs the crossing paths between the two clocks about 240 ps, and hold repair added 4,733
   buffers, most on scan-in pins.
-- Three mutants survive that change nothing at an output: the reset value of one
+- Three mutants survive which, by our reasoning, cannot change an output: the reset value of one
   pseudo-LRU bit (every way is touched by its fill before a victim is chosen), the return
   queue's full guard (return slots are reserved, so the queue is never full), and the row
   read register's capture in the reset cycle (the register is always captured again before
@@ -56,8 +56,8 @@ sign-off run. Detailed routing, the GDS and the full sign-off run are the next w
 - The Murphi pipeline model checks deadlock by rumur's stuttering check only, and it
   leaves out the enables, pseudo-LRU, the skid register and the queues
   ([model/murphi/README.rst](model/murphi/README.rst)).
-- The bench never runs shift mode, `WAYS` = 3, or a counter wrap; `scripts/scan_shift.py`
-  covers the chains on the netlist.
+- The bench never runs shift mode, `WAYS` = 3, or a counter wrap. The chains are shifted
+  on the netlist by `scripts/scan_shift.py` instead.
 - The flow through placement takes about 21 minutes, so CI ran 31 minutes in a fresh
   clone with an empty `HOME`, longer than its 20-minute aim.
 
