@@ -7,19 +7,21 @@ Every run that decided something has a record here. Slack is setup at the slow c
 Placement rows use placement parasitics and ideal clocks, and hold there is before any
 hold repair. After the clock tree, hold is given at the slow and the fast corner. Area is the placed standard-cell area without taps and fill.
 
-==========  ========  ==================  ========  ========  ===========  ========  =====  ==========
-Run         RTL       Stage reached       WNS (ps)  TNS (ps)  Hold (ps)    Overflow  DRC    Area (um2)
-==========  ========  ==================  ========  ========  ===========  ========  =====  ==========
-place-1     f98facd   global placement    -16.2     -574      -11.9        not run   --     6,614.1
-place-3     69df16e   global placement    +13.4     0         -12.1        0         --     6,600.4
-place-4     af2bcc5   global placement    +13.3     0         -12.3        0         --     6,598.9
-place-5     a75c75c   global placement    +68.5     0         -12.2        not run   --     6,600.3
-cts-1       a75c75c   clock tree, repair  +6.1      0         +20.2/+8.8   not run   --     7,363.2
-grt-1       a75c75c   global route        +2.7      0         +15.9/+9.5   0         --     not read
-==========  ========  ==================  ========  ========  ===========  ========  =====  ==========
+==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
+Run         RTL       Stage reached       WNS (ps)  TNS (ps)  Hold (ps)    Overflow  DRC     Area (um2)
+==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
+place-1     f98facd   global placement    -16.2     -574      -11.9        not run   --      6,614.1
+place-3     69df16e   global placement    +13.4     0         -12.1        0         --      6,600.4
+place-4     af2bcc5   global placement    +13.3     0         -12.3        0         --      6,598.9
+place-5     a75c75c   global placement    +68.5     0         -12.2        not run   --      6,600.3
+cts-1       a75c75c   clock tree, repair  +6.1      0         +20.2/+8.8   not run   --      7,363.2
+grt-1       a75c75c   global route        +2.7      0         +15.9/+9.5   0         --      7,408
+route-1     a75c75c   detailed route      not read  --        --           --        20,317  stopped
+==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
 
 place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
-place-4 reads -11.8 ps (one endpoint). place-1's figures leave out setup paths from
+place-4 reads -11.8 ps (one endpoint). route-1's DRC figure is the router's count after its
+first pass. place-1's figures leave out setup paths from
 ``scan_en``, which the flow left free at the 1 ns period; the flow's constraints now cut
 those, since ``scan_en`` is held at 0 in ``func`` and shifts at 10 ns.
 
@@ -34,3 +36,4 @@ Records:
 * ``place-4.rst``: event pulses registered, ring entries written without ``ld_ready``
 * ``cts-1.rst``: pins moved, clock tree with the macros hung back on the register tree,
   repair at both corners, and global routing
+* ``route-1.rst``: detailed routing of grt-1, stopped before it converged

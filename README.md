@@ -10,10 +10,10 @@ cycle and returns 16 bytes a cycle, with every load hit five cycles after its re
 The specification is [doc/plan.rst](doc/plan.rst) and the pins and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Placed design, run place-4](runs/placed.png)
+![Layout after global routing, run grt-1](runs/global_route.png)
 
-*Placed design of run place-4: data macros in two rows of facing pairs, tag macros in the
-centre band, logic in the channels and the band.*
+*Layout of run grt-1 after the clock tree and global routing: data macros in two rows of
+facing pairs, tag macros in the centre band, logic in the channels and the band.*
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ centre band, logic in the channels and the band.*
 | Outline | 1.5 times wider than tall | die 208.98 x 139.32 um, core 205.848 x 135.00 um | place-4 |
 | Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | function-1 (workload run) |
 | Throughput | one request a cycle, 16 bytes a cycle | 1,000 accepted and 16,000 load bytes a kilocycle | function-1 (workload run) |
-| SLVT share | at most 32% of cells | 3.9% | place-4 |
+| SLVT share | at most 32% of cells | 3.92% | grt-1 |
 | Static IR drop | at most 3% per rail | not run yet | |
 | Bench | every run passes | 9 of 9 runs pass | function-1 |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | function-1 |
@@ -42,12 +42,19 @@ bench, coverage and mutants, the flow through placement, the floorplan check and
 sign-off run. Detailed routing, the GDS and the full sign-off run are the next work, so
 **the design is not signed off**. Open items:
 
-- Detailed routing had not converged when this was written (20,317 violations after its
-  first pass), so there is no GDS yet, and `signoff run` has judged only the function group
-  and the early checks.
+- Detailed routing did not converge (20,317 violations after its first pass, mostly M2
+  and M3 pin access in the channels, run route-1) and was stopped, so there is no GDS yet.
+  `signoff run` has judged only the function group and the early checks, so no sign-off
+  miss is listed in `signoff/pending` yet, and the IR drop, DRC and LVS are not known.
+- RTL freeze is not declared, because the full sign-off reports that would call for the
+  last RTL changes have not run.
 - The `clk` tree is long (mean arrival 360 ps at SS, against 118 ps for `reg_clk`), which
   costs the crossing paths between the two clocks about 240 ps, and hold repair added 4,733
-  buffers, most on scan-in pins.
+  buffers, most on scan-in pins. The return-queue and `ld_data` registers arrive up to
+  93 ps after the `clk` mean, which may break the sign-off port-skew limit.
+- Skew and insertion delay at the port registers, and the load latency, are held by the
+  `signoff` command's own clocks check and goals, so the project has no script of its own
+  for them.
 - Three mutants survive which, by our reasoning, cannot change an output: the reset value of one
   pseudo-LRU bit (every way is touched by its fill before a victim is chosen), the return
   queue's full guard (return slots are reserved, so the queue is never full), and the row
