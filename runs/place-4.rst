@@ -34,3 +34,5 @@ The path crosses from the west edge to the south edge with 95 ps of wire, so the
 run places the two pins near the south-west corner. Hold (-12.3 ps) is before any hold
 repair. Not run here: the clock tree, hold repair, IR analysis, and a second run to show that
 the database repeats exactly.
+
+The placement picture of this run is ``placed.png``.
