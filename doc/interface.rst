@@ -190,8 +190,8 @@ is dropped.
 
 The bank places the line in its set by the first rule that applies:
 
-1. A way whose tag equals the fill's tag and whose state is not I is replaced in place,
-   without an eviction.
+1. A way whose tag equals the fill's tag and whose state is not I takes the fill in
+   place, without an eviction (see "Fill of a line the bank holds" below).
 2. Otherwise the lowest-numbered invalid way is used.
 3. Otherwise the pseudo-LRU victim is replaced.
 
@@ -252,8 +252,13 @@ Eviction backpressure
   on each other.
 
 Fill of a line the bank holds
-  A fill whose tag is present in S or E replaces it in place (an upgrade) and evicts
-  nothing. The L2 never fills a line that the bank holds in M.
+  A fill whose tag is present in S replaces that way in place (an upgrade) and evicts
+  nothing. A fill whose tag is present in E or M is taken, both beats, and dropped. The
+  way keeps its bytes and its state, because a store may have changed the line after the
+  L2 read its copy. For example, a load miss and a store miss to line X both make the
+  core fetch X. The first fill arrives in E, a store then hits and turns X into M, and
+  the second fill carries the L2's older bytes, which the bank ignores. A dropped fill
+  still counts as a fill and touches the way's pseudo-LRU bits.
 
 Enables changed with a dirty buffer
   The data a load returns and the outcome of every store never depend on the enables.

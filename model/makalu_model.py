@@ -213,12 +213,19 @@ class Bank:
     # L2 side
 
     def fill(self, line, state):
-        """Returns the way and the eviction, which is (line, 64 bytes) or None."""
+        """Returns the way and the eviction, which is (line, 64 bytes) or None.
+
+        A fill of a line held in E or M is dropped, because stores may have changed the line
+        since the L2 read its copy. It still takes the set buffer to its set, counts and
+        touches the way, but leaves bytes, state and dirty as they are.
+        """
         set_index = line_set(line)
-        if self.line_state(line) in (EXCLUSIVE, MODIFIED):
-            raise ValueError("fill of a line held exclusive or modified")
         self.move_buffer(set_index)
         way = self.find_way(line)
+        if way is not None and self.states[set_index][way] in (EXCLUSIVE, MODIFIED):
+            self.touch(set_index, way)
+            self.count("fills")
+            return way, None
         eviction = None
         if way is None:
             invalid = [w for w in range(self.ways) if self.states[set_index][w] == INVALID]

@@ -36,6 +36,15 @@ EXPECT_BENCH = 3
 # fill flags
 FILL_HOLD = 1
 FILL_EARLY = 2
+# offered at its delay with requests to its set in flight, and ordered after them
+FILL_RACE = 4
+# beat 0 taken a given number of cycles after the last request
+FILL_TIMED = 8
+
+# request timing that the bench checks, in the extra field of a load or store
+TIMING_AFTER_BEAT0 = 1
+TIMING_AFTER_REQUEST = 2
+TIMING_IN_GAP = 3
 
 # register read flags
 READ_BASELINE = 1
@@ -79,6 +88,7 @@ class Script:
         self.random = random.Random(seed)
         self.lines = []
         self.evictions = 0
+        self.evicted = []
         self.uncertain_counters = set()
         self.uncertain_lines = set()
         self.used_tags = set()
@@ -182,12 +192,22 @@ class Script:
         self.emit(FILL_SYNC)
         self.fill_open = False
 
-    def load(self, line, chunk, either=False):
+    @staticmethod
+    def timing(after_beat0=None, after_request=None, in_gap=False):
+        if after_beat0 is not None:
+            return TIMING_AFTER_BEAT0 | after_beat0 << 8
+        if after_request is not None:
+            return TIMING_AFTER_REQUEST | after_request << 8
+        return TIMING_IN_GAP if in_gap else 0
+
+    def load(self, line, chunk, either=False, **timing):
         self.unsettle()
         address = self.address(line, chunk)
+        extra = self.timing(**timing)
         if line in self.uncertain_lines:
             hit, _ = self.bank.load(address)
-            self.emit(LOAD, f"load {line:08x}.{chunk} (bench model)", address=address, expect=EXPECT_BENCH)
+            self.emit(LOAD, f"load {line:08x}.{chunk} (bench model)", address=address, expect=EXPECT_BENCH,
+                      extra=extra)
             return hit
         if either:
             # the bytes a hit must return, whichever side of the fill the load lands on
@@ -195,17 +215,18 @@ class Script:
             self.uncertain_counters.update(("load_hits", "buffer_loads"))
             data = self.same_bytes(line, chunk)
             self.emit(LOAD, f"load {line:08x}.{chunk} either", address=address, expect=EXPECT_EITHER,
-                      expect_data=int.from_bytes(data, "little"))
+                      expect_data=int.from_bytes(data, "little"), extra=extra)
             return None
         hit, data = self.bank.load(address)
         self.emit(LOAD, f"load {line:08x}.{chunk} {'hit' if hit else 'miss'}", address=address,
                   expect=EXPECT_HIT if hit else EXPECT_MISS,
-                  expect_data=int.from_bytes(data, "little") if hit else 0)
+                  expect_data=int.from_bytes(data, "little") if hit else 0, extra=extra)
         return hit
 
-    def store(self, line, chunk, enables=0xFFFF, data=None, either=False, silent=False):
+    def store(self, line, chunk, enables=0xFFFF, data=None, either=False, silent=False, **timing):
         self.unsettle()
         address = self.address(line, chunk)
+        extra = self.timing(**timing)
         if data is None:
             data = self.same_bytes(line, chunk) if silent else self.changed_bytes(line, chunk, enables)
         value = int.from_bytes(data, "little")
@@ -214,21 +235,26 @@ class Script:
             self.uncertain_counters.update(("store_hits", "silent_stores", "writebacks"))
             self.uncertain_lines.add(line)
             self.emit(STORE, f"store {line:08x}.{chunk} either", address=address, enables=enables,
-                      wdata=value, expect=EXPECT_EITHER)
+                      wdata=value, expect=EXPECT_EITHER, extra=extra)
             return None
         hit = self.bank.store(address, enables, data)
         self.emit(STORE, f"store {line:08x}.{chunk} {'hit' if hit else 'miss'}", address=address,
-                  enables=enables, wdata=value, expect=EXPECT_HIT if hit else EXPECT_MISS)
+                  enables=enables, wdata=value, expect=EXPECT_HIT if hit else EXPECT_MISS, extra=extra)
         return hit
 
-    def fill(self, line, state, gap=0, delay=0, hold=False, early=False, wait=True):
+    def fill(self, line, state, gap=0, delay=0, hold=False, early=False, wait=True, race=False,
+             after_request=None):
         if not self.settled:
             self.uncertain_counters.update(("buffer_loads", "writebacks"))
+        held = self.bank.line_state(line) in (EXCLUSIVE, MODIFIED)
         way, eviction = self.bank.fill(line, state)
-        self.emit(FILL, f"fill {line:08x} {model.STATE_NAMES[state]} way {way}",
-                  flags=(FILL_HOLD if hold else 0) | (FILL_EARLY if early else 0),
-                  arg=(gap & 0xFF) | (delay & 0xFF) << 8,
-                  address=line << 8, extra=state)
+        flags = (FILL_HOLD if hold else 0) | (FILL_EARLY if early else 0) | (FILL_RACE if race else 0)
+        extra = state
+        if after_request is not None:
+            flags |= FILL_TIMED
+            extra |= after_request << 8
+        self.emit(FILL, f"fill {line:08x} {model.STATE_NAMES[state]} way {way}{' dropped' if held else ''}",
+                  flags=flags, arg=(gap & 0xFF) | (delay & 0xFF) << 8, address=line << 8, extra=extra)
         if eviction is not None:
             victim, data = eviction
             for beat in range(2):
@@ -236,6 +262,7 @@ class Script:
                 self.emit(EVICT, f"evict {victim:08x} beat {beat}", arg=beat, address=victim << 8,
                           wdata=value & ((1 << 128) - 1), expect_data=value >> 128)
             self.evictions += 1
+            self.evicted.append(eviction)
         if wait and not hold:
             self.fill_sync()
         else:
@@ -677,6 +704,211 @@ def murphi_mutation_one_snapshot(script):
     script.check_counters()
 
 
+def fill_holds_other_sets(script):
+    script.case("fill_holds_other_sets")
+    held = script.new_line(39)
+    third = script.new_line(41)
+    script.fill(held, EXCLUSIVE)
+    script.fill(third, EXCLUSIVE)
+    # The buffer holds held's set dirty when the fill to another set is granted, so the grant
+    # writes it back. Requests to held's set and to a third set then wait through the swap and
+    # the gap between the beats. Even rounds fill over a clean victim, odd ones over an M one.
+    for offset in range(6):
+        fill_set_index = 54 + offset
+        if offset % 2 == 0:
+            fill_set(script, fill_set_index, (EXCLUSIVE,) * 4)
+        victim = line_in_way(script, fill_set_index, script.bank.plru_victim(fill_set_index))
+        chunk = offset % 4
+        script.store(held, 3 - chunk)
+        script.quiet()
+        assert script.bank.buffer_set == 39 and script.bank.dirty
+        incoming = script.new_line(fill_set_index)
+        script.fill(incoming, EXCLUSIVE, hold=True)
+        if offset < 5:
+            if offset:
+                script.wait(offset)
+            script.store(held, chunk, enables=0x00FF << offset, after_beat0=offset)
+            script.load(held, chunk, after_request=1)
+            script.wait(4 + offset)
+            script.store(third, chunk, in_gap=True)
+        else:
+            # the third set's store is taken into the skid register during the gap
+            script.wait(2)
+            script.store(held, chunk, after_beat0=2)
+            script.store(third, chunk, after_request=1)
+            script.wait(3)
+            script.load(held, chunk, in_gap=True)
+        script.wait(8)
+        script.emit(RELEASE)
+        script.fill_sync()
+        script.quiet()
+        for line in (held, incoming, third):
+            for index in range(4):
+                script.load(line, index)
+        script.load(victim, chunk)
+        script.quiet()
+    script.check_counters()
+
+
+def push_out(script, line, state, modified):
+    """Fills the line's set until the line leaves, and checks whether it leaves with its bytes."""
+    data = bytes(script.bank.truth_line(line))
+    start = len(script.evicted)
+    while script.bank.find_way(line) is not None:
+        script.fill(script.new_line(model.line_set(line)), state)
+    evicted = [bytes(entry[1]) for entry in script.evicted[start:] if entry[0] == line]
+    assert evicted == ([data] if modified else [])
+    script.quiet()
+
+
+def buffer_on_clean(script, line, elsewhere):
+    # A silent store to another set writes the buffer back, and a silent store to the line
+    # brings the buffer back clean.
+    script.store(elsewhere, 0, silent=True)
+    script.store(line, 0, silent=True)
+    script.quiet()
+    assert script.bank.buffer_set == model.line_set(line) and not script.bank.dirty
+
+
+def change_before_writeback(script):
+    script.case("change_before_writeback")
+    # X is E in a clean buffered set. A store changes one byte of X and the swap that follows
+    # one cycle later sees that change only in P2. The swap is a store to another set (a hit,
+    # then a miss), then a fill to another set granted in the store's P2 cycle.
+    for round_index, chunk in enumerate((0, 3, 2)):
+        line = script.new_line(14)
+        other = script.new_line(15)
+        script.fill(line, EXCLUSIVE)
+        script.fill(other, EXCLUSIVE)
+        buffer_on_clean(script, line, other)
+        byte = (5 * round_index + 3) % 16
+        script.store(line, chunk, enables=1 << byte)
+        if round_index == 0:
+            script.store(other, 1, after_request=1)
+        elif round_index == 1:
+            missing = script.new_line(15)
+            assert not script.store(missing, 1, after_request=1)
+        else:
+            script.fill(script.new_line(16), EXCLUSIVE, delay=1, after_request=1)
+        script.quiet()
+        script.load(line, chunk)
+        script.load(other, 1)
+        script.quiet()
+        # X is M and must leave with the changed byte
+        push_out(script, line, EXCLUSIVE, modified=True)
+        script.load(line, chunk)
+    script.check_counters()
+
+
+def change_before_fill_victim(script):
+    script.case("change_before_fill_victim")
+    set_index = 19
+    lines = fill_set(script, set_index, (EXCLUSIVE,) * 4)
+    elsewhere = script.new_line(20)
+    script.fill(elsewhere, EXCLUSIVE)
+    line = lines[0]
+    way = script.bank.find_way(line)
+    sibling = way ^ 1
+    first, second = [w for w in range(4) if w >> 1 != way >> 1]
+    # the way touched first in the other pair becomes the victim once X is touched
+    victim = line_in_way(script, set_index, first)
+    script.store(victim, 2)
+    script.store(elsewhere, 1)
+    assert not script.store(script.new_line(set_index), 0)
+    script.quiet()
+    script.load(line_in_way(script, set_index, sibling), 1)
+    script.load(victim, 1)
+    script.load(line_in_way(script, set_index, second), 1)
+    script.quiet()
+    assert script.bank.buffer_set == set_index and not script.bank.dirty
+    assert script.bank.plru_victim(set_index) == way
+    victim_data = bytes(script.bank.truth_line(victim))
+
+    # X is the victim only for a fill that misses the store's touch and its E to M change. The
+    # store leaves P1 in the cycle before the grant, so the fill is ordered after it, replaces
+    # the other way and leaves X in M. The interface would also let the fill go first (X dropped
+    # and the store missed), which this case does not accept.
+    script.store(line, 1, enables=0x0400)
+    incoming = script.new_line(set_index)
+    taken, eviction = script.fill(incoming, EXCLUSIVE, delay=1, race=True, after_request=1)
+    assert taken == first and eviction == (victim, victim_data)
+    script.quiet()
+    script.load(line, 1)
+    script.load(incoming, 0)
+    script.load(victim, 2)
+    script.quiet()
+    push_out(script, line, EXCLUSIVE, modified=True)
+    script.check_counters()
+
+
+def second_fill_of_held_line(script):
+    script.case("second_fill_of_held_line")
+    set_index = 22
+    elsewhere = script.new_line(23)
+    script.fill(elsewhere, EXCLUSIVE)
+
+    # a load miss and a store miss fetch X twice, and a store lands between the two fills
+    line = script.new_line(set_index)
+    assert not script.load(line, 1)
+    assert not script.store(line, 2)
+    script.quiet()
+    script.fill(line, EXCLUSIVE)
+    script.store(line, 2, enables=0x0FF0)
+    script.quiet()
+    script.fill(line, EXCLUSIVE, gap=2)
+    script.load(line, 2)
+    script.load(line, 1)
+    script.store(line, 0, enables=0x8001)
+    script.quiet()
+
+    # the same with the line's set written back to the arrays before the second fill
+    script.store(elsewhere, 3)
+    script.quiet()
+    script.fill(line, MODIFIED)
+    script.load(line, 0)
+    script.load(line, 2)
+    script.quiet()
+    push_out(script, line, SHARED, modified=True)
+
+    # E kept as it is, no eviction later, and the dropped fill touches its way
+    lines = [script.new_line(set_index) for _ in range(4)]
+    for way_line in lines:
+        script.fill(way_line, EXCLUSIVE)
+    held = lines[0]
+    for way_line in lines[1:]:
+        script.store(way_line, 3)
+    script.quiet()
+    way = script.bank.find_way(held)
+    for other in (way ^ 1, (way ^ 2) | 1, (way ^ 2) & 2):
+        script.load(line_in_way(script, set_index, other), 0)
+    script.quiet()
+    assert script.bank.plru_victim(set_index) == way
+    script.fill(held, MODIFIED)
+    assert script.bank.plru_victim(set_index) != way
+    incoming = script.new_line(set_index)
+    script.fill(incoming, EXCLUSIVE)
+    script.load(held, 0)
+    script.load(held, 3)
+    script.quiet()
+    push_out(script, held, EXCLUSIVE, modified=False)
+
+    # S replaced in place, and the fill's state is taken
+    shared = script.new_line(set_index)
+    script.fill(shared, SHARED)
+    assert not script.store(shared, 1)
+    script.fill(shared, EXCLUSIVE)
+    assert script.store(shared, 1)
+    script.load(shared, 1)
+    script.quiet()
+    upgraded = script.new_line(set_index)
+    script.fill(upgraded, SHARED)
+    script.fill(upgraded, MODIFIED)
+    script.load(upgraded, 2)
+    script.quiet()
+    push_out(script, upgraded, EXCLUSIVE, modified=True)
+    script.check_counters()
+
+
 DIRECTED = (
     plru_every_set,
     writeback_after_changing_store,
@@ -694,6 +926,10 @@ DIRECTED = (
     murphi_stale_miss_after_fill,
     murphi_mutation_writeback_without_p2_changed,
     murphi_mutation_one_snapshot,
+    fill_holds_other_sets,
+    change_before_writeback,
+    change_before_fill_victim,
+    second_fill_of_held_line,
 )
 
 

@@ -197,6 +197,7 @@ module makalu_l1d #(
   logic [WAYS-1:0]       victim_way;
   logic                  victim_modified;
   logic [25:0]           victim_tag;
+  logic                  fill_keep;
   logic                  fill_done;
   logic [WAYS-1:0]       fill_way;
   logic                  touch;
@@ -247,6 +248,7 @@ module makalu_l1d #(
     .victim_way      (victim_way),
     .victim_modified (victim_modified),
     .victim_tag      (victim_tag),
+    .fill_keep       (fill_keep),
     .fill_done       (fill_done),
     .fill_way        (fill_way),
     .touch           (lru_touch),
@@ -416,7 +418,7 @@ module makalu_l1d #(
   logic [WAYS-1:0]             fill_merge_way;
   logic [127:0]                load_data;
 
-  assign fill_merge_way = {WAYS{fill_merge}} & fill_way;
+  assign fill_merge_way = {WAYS{fill_merge & ~fill_keep}} & fill_way;
 
   for (genvar s = 0; s < SLICES; s++) begin : slice
     makalu_slice #(

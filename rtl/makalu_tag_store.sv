@@ -52,6 +52,7 @@ module makalu_tag_store #(
   output logic [WAYS-1:0]       victim_way,
   output logic                  victim_modified,
   output logic [25:0]           victim_tag,
+  output logic                  fill_keep,
   input  logic                  fill_done,
   input  logic [WAYS-1:0]       fill_way,
 
@@ -67,6 +68,7 @@ module makalu_tag_store #(
   logic [WAYS-1:0][25:0] copy_tag;
   logic [WAYS-1:0][1:0]  copy_state;
   logic                  dirty;
+  logic                  keep_line;
 
   // P1 compare against the copy
   assign set_match = buffer_valid & (buffer_set == request_set);
@@ -88,10 +90,10 @@ module makalu_tag_store #(
       if (copy_capture) begin
         copy_tag[w] <= tag_rdata[w][25:0];
         copy_state[w] <= tag_rdata[w][27:26];
-      end else if (fill_done && fill_way[w]) begin
+      end else if (fill_done && fill_way[w] && !fill_keep) begin
         copy_tag[w] <= fill_tag;
         copy_state[w] <= fill_state;
-      end else if (victim_take && victim_way[w]) begin
+      end else if (victim_take && victim_way[w] && !keep_line) begin
         copy_state[w] <= INVALID;
       end else if (changed_way[w]) begin
         copy_state[w] <= MODIFIED;
@@ -114,7 +116,7 @@ module makalu_tag_store #(
 
       if (buffer_load || dirty_clear) begin
         dirty <= 1'b0;
-      end else if (fill_done || (|changed_way)) begin
+      end else if ((fill_done && !fill_keep) || (|changed_way)) begin
         dirty <= 1'b1;
       end
     end
@@ -184,6 +186,7 @@ module makalu_tag_store #(
   // victim: the fill's own line, else the first invalid way, else pseudo-LRU
   logic [WAYS-1:0] same_line;
   logic [WAYS-1:0] empty_way;
+  logic [WAYS-1:0] exclusive_way;
   logic [WAYS-1:0] first_empty;
   logic [WAYS-1:0] lru_way;
   logic            in_place;
@@ -191,6 +194,7 @@ module makalu_tag_store #(
   for (genvar w = 0; w < WAYS; w++) begin : victim_compare
     assign same_line[w] = (copy_tag[w] == fill_tag) & (copy_state[w] != INVALID);
     assign empty_way[w] = copy_state[w] == INVALID;
+    assign exclusive_way[w] = copy_state[w][1];
     assign lru_way[w] = lru_index == 2'(w);
   end
 
@@ -219,5 +223,15 @@ module makalu_tag_store #(
   end
 
   assign victim_modified = victim_state_modified & ~in_place;
+
+  // A fill of a line held in E or M is dropped. Stores may have changed the line since the
+  // L2 read its copy, so the bank keeps its own bytes and state.
+  assign keep_line = in_place & (|(same_line & exclusive_way));
+
+  always_ff @(posedge clk) begin
+    if (victim_take) begin
+      fill_keep <= keep_line;
+    end
+  end
 
 endmodule

@@ -408,6 +408,9 @@ module makalu_l1d_tb;
   logic [511:0] fill_line_data;
   logic        fill_release;
   logic        fill_opened;
+  int unsigned beat0_cycle;
+  int unsigned last_accept_cycle;
+  logic        head_offered;
   logic        window_active;
   logic [5:0]  window_set;
   logic [31:0] window_line;
@@ -529,6 +532,28 @@ module makalu_l1d_tb;
     return line == window_line || (window_victim_valid && line == window_victim);
   endfunction
 
+  // the case file's timing against the fill port and the previous request
+  function automatic void check_request_timing(request_t request);
+    int unsigned elapsed;
+    string       reference;
+    case (request.timing)
+      TIMING_AFTER_BEAT0: begin
+        elapsed = cycle - beat0_cycle;
+        reference = "beat 0 was taken";
+      end
+      TIMING_AFTER_REQUEST: begin
+        elapsed = cycle - last_accept_cycle;
+        reference = "the previous request";
+      end
+      default:
+        return;
+    endcase
+    if (elapsed != int'(request.timing_cycles))
+      fail($sformatf("stimulus: %s %h accepted %0d cycles after %s, case file expects %0d",
+                     request.write ? "store" : "load", line_of(request.address), elapsed, reference,
+                     request.timing_cycles));
+  endfunction
+
   function automatic void accept_request();
     request_t  request;
     response_t entry;
@@ -542,6 +567,9 @@ module makalu_l1d_tb;
     request = issue_queue.pop_front();
     line = line_of(request.address);
     set_index = set_of_line(line);
+    check_request_timing(request);
+    last_accept_cycle = cycle;
+    head_offered = 1'b0;
     entry = '0;
     entry.either = in_window(line);
     entry.line = line;
@@ -782,11 +810,16 @@ module makalu_l1d_tb;
     logic [31:0] victim;
     eviction_t   eviction;
     set_index = set_of_line(fill_job.line);
-    if (line_state(fill_job.line) == STATE_E || line_state(fill_job.line) == STATE_M)
-      fail($sformatf("stimulus: fill of %h, which the bank holds exclusive or modified", fill_job.line));
     move_buffer(set_index);
     way = find_way(fill_job.line);
     window_victim_valid = 1'b0;
+
+    // A line held in E or M keeps its bytes and state, since the L2's copy may be older.
+    if (way >= 0 && (model_state[set_index][way] == STATE_E || model_state[set_index][way] == STATE_M)) begin
+      touch(set_index, way);
+      count_event(COUNT_FILLS);
+      return;
+    end
     if (way < 0) begin
       for (int w = WAYS - 1; w >= 0; w--)
         if (model_state[set_index][w] == STATE_I)
@@ -828,6 +861,10 @@ module makalu_l1d_tb;
         mark_uncertain(COUNT_BUFFER_LOADS);
         mark_uncertain(COUNT_WRITEBACKS);
       end
+      if (fill_job.timed && cycle - last_accept_cycle != int'(fill_job.after_request))
+        fail($sformatf("stimulus: beat 0 of %h taken %0d cycles after the last request, case file expects %0d",
+                       fill_job.line, cycle - last_accept_cycle, fill_job.after_request));
+      beat0_cycle = cycle;
       model_fill();
       fill_opened = 1'b1;
       fill_phase = FILL_GAP;
@@ -869,6 +906,8 @@ module makalu_l1d_tb;
     set_index = set_of_line(fill_job.line);
     if (either_pending[set_index] != 0)
       return 1'b0;
+    if (fill_job.race)
+      return 1'b1;
     if (set_outstanding[set_index] != 0 && !fill_job.early)
       return 1'b0;
     if (drive_req_valid && issue_queue.size() != 0 && set_of_line(line_of(issue_queue[0].address)) == set_index)
@@ -889,23 +928,16 @@ module makalu_l1d_tb;
       else
         fill_countdown--;
     end
-    // the L2 fills only lines that the bank holds shared or not at all
+    // a line the bank holds in E or M gets the L2's copy, which may be older than the bank's
     if (fill_phase == FILL_WAIT && fill_may_start()) begin
-      if (line_state(fill_job.line) == STATE_E || line_state(fill_job.line) == STATE_M) begin
-        if (case_file_active)
-          fail($sformatf("stimulus: fill of %h, which the bank holds exclusive or modified", fill_job.line));
-        void'(fill_queue.pop_front());
-        fill_phase = FILL_IDLE;
-      end else begin
-        fill_line_data = l2_line(fill_job.line);
-        if (fill_job.early)
-          open_early_window();
-        window_active = 1'b1;
-        window_set = set_of_line(fill_job.line);
-        window_line = fill_job.line;
-        window_victim_valid = 1'b0;
-        fill_phase = FILL_BEAT0;
-      end
+      fill_line_data = l2_line(fill_job.line);
+      if (fill_job.early)
+        open_early_window();
+      window_active = 1'b1;
+      window_set = set_of_line(fill_job.line);
+      window_line = fill_job.line;
+      window_victim_valid = 1'b0;
+      fill_phase = FILL_BEAT0;
     end
     if (fill_phase == FILL_GAP && !(fill_job.hold && !fill_release)) begin
       if (fill_countdown == 0)
@@ -1162,6 +1194,10 @@ module makalu_l1d_tb;
       generate_prefetch();
     drive_req_valid = issue_queue.size() != 0;
     if (drive_req_valid) begin
+      if (!head_offered && issue_queue[0].timing == TIMING_IN_GAP && !fill_opened)
+        fail($sformatf("stimulus: request to %h offered outside the gap between two fill beats",
+                       line_of(issue_queue[0].address)));
+      head_offered = 1'b1;
       drive_req_write = issue_queue[0].write;
       drive_req_addr = issue_queue[0].address;
       drive_req_wdata = issue_queue[0].write ? issue_queue[0].wdata : random128();
@@ -1596,7 +1632,8 @@ module makalu_l1d_tb;
   endfunction
 
   function automatic void push_fill(logic [31:0] line, logic [1:0] state, int gap = 0, int delay = 0,
-                                    logic hold = 1'b0, logic early = 1'b0);
+                                    logic hold = 1'b0, logic early = 1'b0, logic race = 1'b0,
+                                    logic timed = 1'b0, int after_request = 0);
     fill_job_t job;
     job = '0;
     job.line = line;
@@ -1605,6 +1642,9 @@ module makalu_l1d_tb;
     job.delay = 8'(delay);
     job.hold = hold;
     job.early = early;
+    job.race = race;
+    job.timed = timed;
+    job.after_request = 8'(after_request);
     fill_queue.push_back(job);
   endfunction
 
@@ -1691,10 +1731,13 @@ module makalu_l1d_tb;
           request.file_check = 1'b1;
           request.file_expect = op[345:344];
           request.file_data = op[343:216];
+          request.timing = op[359:352];
+          request.timing_cycles = op[367:360];
           issue_queue.push_back(request);
         end
         OP_FILL:
-          push_fill(op[71:40], op[353:352], int'(op[23:16]), int'(op[31:24]), op[8+FILL_HOLD], op[8+FILL_EARLY]);
+          push_fill(op[71:40], op[353:352], int'(op[23:16]), int'(op[31:24]), op[8+FILL_HOLD], op[8+FILL_EARLY],
+                    op[8+FILL_RACE], op[8+FILL_TIMED], int'(op[367:360]));
         OP_EVICT: begin
           beat.line = op[71:40];
           beat.beat = op[16];
@@ -2267,6 +2310,9 @@ module makalu_l1d_tb;
     fill_countdown = 0;
     fill_release = 1'b0;
     fill_opened = 1'b0;
+    beat0_cycle = 0;
+    last_accept_cycle = 0;
+    head_offered = 1'b0;
     init_done_cycle = 0;
     model_reset();
     core_reset();

@@ -57,6 +57,13 @@ package makalu_tb_pkg;
   // fill flags in case files
   localparam int FILL_HOLD = 0;
   localparam int FILL_EARLY = 1;
+  localparam int FILL_RACE = 2;
+  localparam int FILL_TIMED = 3;
+
+  // request timing checked against the case file
+  localparam logic [7:0] TIMING_AFTER_BEAT0 = 8'd1;
+  localparam logic [7:0] TIMING_AFTER_REQUEST = 8'd2;
+  localparam logic [7:0] TIMING_IN_GAP = 8'd3;
 
   // expected outcome of a request
   localparam logic [1:0] EXPECT_MISS = 2'd0;
@@ -77,6 +84,8 @@ package makalu_tb_pkg;
     logic         file_check;
     logic [1:0]   file_expect;
     logic [127:0] file_data;
+    logic [7:0]   timing;
+    logic [7:0]   timing_cycles;
   } request_t;
 
   typedef struct packed {
@@ -113,6 +122,9 @@ package makalu_tb_pkg;
     logic [7:0]  delay;
     logic        hold;
     logic        early;
+    logic        race;
+    logic        timed;
+    logic [7:0]  after_request;
     logic        tail;
   } fill_job_t;
 
