@@ -12,6 +12,15 @@ create_clock -name reg_clk -period [expr {2 * $clk_period}] [get_ports reg_clk]
 set_clock_uncertainty -setup 31 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clk and reg_clk come through separate distribution outside the bank, so the ports may
+# be up to 25 ps apart. Paths between the two clocks carry that skew on top, since chip
+# timing with the bank's Liberty view never sees them.
+set port_skew 25
+set_clock_uncertainty -from clk -to reg_clk -setup [expr {31 + $port_skew}]
+set_clock_uncertainty -from reg_clk -to clk -setup [expr {31 + $port_skew}]
+set_clock_uncertainty -from clk -to reg_clk -hold [expr {8 + $port_skew}]
+set_clock_uncertainty -from reg_clk -to clk -hold [expr {8 + $port_skew}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work in three independent passes, each from the
 requirements and the plan alone: ordinary traffic, limits with errors and mode changes,
-and the budgets. Each pass worked concrete cases through the plan and recomputed its
+and the budgets. A second reading of the plan later added R13 to R17. Each pass worked concrete cases through the plan and recomputed its
 budgets. The table keeps every fault shown with a failing case. The plan and the
 interface document carry the fixes, and the tests are bench runs (``+test=``) and the
 directed cases that the bench announces with ``CASE``.
@@ -90,6 +90,45 @@ directed cases that the bench announces with ``CASE``.
      - minor
      - P1 about 920 ps, P2 about 905 ps.
      - placed timing at the slow corner with clock gates
+   * - R13
+     - A fill to set A is granted while the buffer holds dirty set B. If only requests
+       to A were held, a store to B would merge and then be lost when row A is loaded,
+       and a store to set C between the beats would swap the buffer under the fill.
+     - serious
+     - No request is processed from the grant until the fill's tag is in the tag copy
+       (the design already held every request, not only those to the fill's set).
+     - ``directed``: ``fill_holds_other_sets``
+   * - R14
+     - A store changes line X (E) and a store to another set follows in the next cycle.
+       The write-back took X's old state E, so X was later dropped as a clean victim.
+     - serious
+     - The store in P2 counts as M wherever the tag copy is read for a write-back or a
+       victim (the design already did so).
+     - ``directed``: ``change_before_writeback``, ``change_before_fill_victim``
+   * - R15
+     - The core fetches X twice (load miss and store miss). After the first fill in E a
+       store turns X into M, and the second fill replaced X in place with the L2's older
+       bytes.
+     - serious
+     - A fill of a line held in E or M is taken and dropped. A line in S is still
+       replaced in place.
+     - ``directed``: ``second_fill_of_held_line``
+   * - R16
+     - Final drop: a fill of another set needs the buffer while it holds a partial line
+       from a store miss. Writing it back loses the valid bits, and waiting deadlocks the
+       fill link.
+     - serious
+     - A one-line side register in the final drop, its area reserved in the base
+       floorplan. Not built in the base revision.
+     - the final drop's bench (the case is in the plan's final drop section)
+   * - R17
+     - ``clk`` and ``reg_clk`` come through separate distribution, so 20 ps of skew
+       between the ports breaks hold on counter reads that closed at 8 ps of
+       uncertainty, and chip timing with the bank's Liberty view never sees it.
+     - serious
+     - At most 25 ps of skew between the ports, stated in the integration notes, and
+       added to the uncertainty of every path between the two clocks.
+     - ``signoff run`` timing in ``func`` with the SDC's cross-clock uncertainty
 
 The passes also found these items sound: the five-cycle latency on both load paths once
 R2 was fixed, the single-port order of write-back and refill, the macro orientations

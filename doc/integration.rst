@@ -56,6 +56,16 @@ a ``clk`` rising edge. The bank times every path between the two clocks as a syn
 path and contains no synchronizer, so a free-running or phase-shifted ``reg_clk`` is not
 allowed. Both clocks keep running while either reset is asserted.
 
+The rising edges of ``clk`` and ``reg_clk`` must reach the bank's two clock ports within
+25 ps of each other at every corner. Counters on ``clk`` are read directly by ``reg_clk``
+flops, and the enables travel the other way, so the skew between the ports adds to every
+path between the clocks. These paths are inside the bank and the chip's timing run with
+the bank's Liberty view does not see them. The bank closes them with the 25 ps added to
+the setup uncertainty (56 ps) and the hold uncertainty (33 ps). Chip timing must show
+that the two clock distributions, from the point where ``reg_clk`` is divided, stay
+within that skew. For example, 200 ps of separate distribution on each clock with 5%
+variation early and late already gives 20 ps.
+
 The cluster reset controller asserts and deasserts ``rst_n`` synchronously to ``clk``
 and ``reg_rst_n`` synchronously to ``reg_clk``, each within the 200 ps input budget,
 because the bank gates its ready outputs directly with the reset pins. Either reset may

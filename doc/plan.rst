@@ -221,9 +221,15 @@ then taken and merges into chunks 2 and 3. Only then does the tag copy get the f
 tag and ``fill_state``, dirty is set and the way's pseudo-LRU bits are touched, which
 closes the fill. The new line reaches the macros with the next write-back of the buffer.
 
+A fill whose line is already present in E or M is dropped. Its beats are taken and
+released without a merge, the way is not marked invalid, and its tag, state and dirty
+flag stay as they are. The fill still closes normally and touches the way.
+
 While a fill is open (from its grant until its last beat has merged) no request enters
 P1 for processing. This is stricter than holding requests to the fill's set alone, and
-it keeps the scheduler simple.
+it keeps the scheduler simple. It also covers the swap at the start of the fill, so a
+store to the outgoing set, or to any third set between the two beats, waits in P1 until
+the fill's tag is in the tag copy.
 
 Hazards
 =======
@@ -256,6 +262,13 @@ Victim during a fill
   beat, and no request is processed while the fill is open. Otherwise a store to the
   victim in a legal gap between the two fill beats could hit, complete and then be
   overwritten by beat 1.
+
+Second fill of a held line
+  The core can fetch one line twice, once for a load miss and once for a store miss.
+  If the first fill arrives in E and a store then turns the line into M, the second
+  fill carries the L2's copy from before that store. Replacing the way in place would
+  lose the store, so a fill that finds its line in E or M is dropped. A line in S is
+  still replaced in place, since its bytes equal the L2's.
 
 Orphan fill tail
   A beat with ``fill_last`` set that is taken while no fill is open is dropped. It is
@@ -460,7 +473,9 @@ Timing budgets
 
 Timing is closed at SS, 0.63 V, 100 C with 5% OCV on cells and nets and 10% on the
 macros, which have one timing view, and hold also at FF. Setup uncertainty is 31 ps and
-hold uncertainty 8 ps, so a ``clk`` stage has 1,041.6 - 31 = 1,010 ps.
+hold uncertainty 8 ps, so a ``clk`` stage has 1,041.6 - 31 = 1,010 ps. Paths between
+``clk`` and ``reg_clk`` add the 25 ps of skew allowed between the two clock ports (56 ps
+for setup and 33 ps for hold), as the integration notes require of the chip.
 
 ============  ==========================================================================
 Budget        Path
@@ -519,6 +534,19 @@ the stores left invalid. It keeps the ports, outline, pins, macro placement and 
 grid of the base revision, so the base floorplan keeps room for about 8% more logic.
 ``st_miss`` keeps its port with the meaning each revision's interface document gives.
 The change goes through the same design review before its RTL is written.
+
+The final drop must also hold a partial line while another fill needs the buffer. Take
+a store to line A that misses, merges with a few valid bytes and completes, while the
+core's fetch of line B in another set is outstanding. If B's fill arrives first, writing
+the buffer back would lose A's valid bits, because the arrays have no place for them,
+and making B wait would block the only fill link while A's fill waits behind it. The
+final drop therefore adds a one-line side register (64 bytes, 64 valid bits, tag and
+set, about 600 flops) that takes the partial line when another fill needs the buffer,
+one line at a time. A store to the saved line waits until A's fill has merged the side
+register back. The base floorplan reserves its area: at 44% utilization the channels
+take the 8% of added logic and about 2% more for the side register, near the 48% aimed
+at for the final drop. The case is listed in the test plan of the design review
+document, and its test belongs to the final drop's bench.
 
 Verification
 ============
