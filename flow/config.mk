@@ -55,7 +55,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+# One site of padding on each side of every cell leaves the router room for pin access on
+# M2 and M3 in the channels, where the first routing pass left 20,317 violations without it.
 export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
@@ -63,6 +67,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 # BUFx12-class buffers. The macros are taken off the clock nets while the tree is built and
 # hung back on it afterwards, where POST_CTS_TCL also repairs timing at both corners.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Without a buffer distance the branch to the east half of the register tree was one 94 fF
+# net (117 ps of slew, 92 ps of delay), which clocked the return queue 90 ps after the mean.
+export CTS_BUF_DISTANCE = 60
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_repair.tcl
@@ -71,7 +78,7 @@ export MACRO_CLOCK_ADVANCE = 40
 export HOLD_SLACK_MARGIN = 10
 
 # global route
-# Signals on M2 to M7, as for the floorplan, with the platform's layer adjustment
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl
 
 # detailed route

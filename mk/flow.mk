@@ -19,7 +19,7 @@ SYNTH_INPUTS = $(FLOW_RTL) flow/synth.tcl constraints/makalu_l1d_func.sdc
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/supplies.tcl flow/place_checks.tcl flow/place_report.tcl
 CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl flow/stage_report.tcl
-GRT_INPUTS = flow/global_route_report.tcl flow/stage_report.tcl
+GRT_INPUTS = flow/global_route_layers.tcl flow/global_route_report.tcl flow/stage_report.tcl
 FINAL_INPUTS = flow/final_summary.tcl flow/stage_report.tcl
 
 .PHONY: synth floorplan place cts grt route final core-size check-floorplan check-floorplan-fails FORCE
