@@ -8,8 +8,13 @@ FLOW_WORK := build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/makalu_l1d/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/makalu_l1d/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+# ROUTE_END_ITERATION ends detailed routing after that pass, counted from 0 (the router
+# goes on to 64 by default). A capped route leaves violations, so it serves only a first
+# look at sign-off, in a flow variant of its own.
+ROUTE_END_ITERATION ?=
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) WAYS=$(WAYS)
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) WAYS=$(WAYS) \
+	$(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION))
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
 # stage inputs
@@ -36,7 +41,7 @@ final: $(FLOW_STAMPS)/final.done
 # hash file is rewritten only when the hash differs, so a newer date alone reruns nothing.
 define content_hash
 	@mkdir -p $(@D)
-	@{ echo "WAYS=$(WAYS) $(FLOW_RTL)"; sed '/^# $(2)$$/,$$d' flow/config.mk; cat $(1); } \
+	@{ echo "WAYS=$(WAYS) $(FLOW_RTL)"; $(if $(3),echo "$(3)";) sed '/^# $(2)$$/,$$d' flow/config.mk; cat $(1); } \
 		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -57,7 +62,7 @@ $(FLOW_STAMPS)/grt.hash: $(FLOW_STAMPS)/cts.done FORCE
 	$(call content_hash,$(FLOW_STAMPS)/cts.hash $(GRT_INPUTS),detailed route)
 
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
-	$(call content_hash,$(FLOW_STAMPS)/grt.hash,finish)
+	$(call content_hash,$(FLOW_STAMPS)/grt.hash,finish,$(if $(ROUTE_END_ITERATION),ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)))
 
 $(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.done FORCE
 	$(call content_hash,$(FLOW_STAMPS)/route.hash $(FINAL_INPUTS),end)

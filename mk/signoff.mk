@@ -6,9 +6,12 @@ VIEWS_DIR := build/views
 
 # Each stage is rebuilt as its inputs require, so an empty build/ rebuilds them all. Both the
 # command and the own checks always run, and the target fails if either fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_ARGS ?=
+
 signoff: final
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(CONFIG) -D flow_variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-signoff OWN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 

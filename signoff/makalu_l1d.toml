@@ -4,10 +4,14 @@ design = "design.json"
 # reg_clk is clk divided by two outside the bank, with rising edges aligned
 related_clocks = [["clk", "reg_clk"]]
 
+# the flow variant whose results are judged (make signoff passes FLOW_VARIANT)
+[vars]
+flow_variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/makalu_l1d/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/makalu_l1d/base/6_final.odb"
-gds = "build/flow/results/asap7/makalu_l1d/base/6_final.gds"
+synth = "build/flow/results/asap7/makalu_l1d/$flow_variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/makalu_l1d/$flow_variant/6_final.odb"
+gds = "build/flow/results/asap7/makalu_l1d/$flow_variant/6_final.gds"
 
 # supply
 # The chip's M8 stripes run west to east every 32.4 um for each net (three of the block's 10.8 um
