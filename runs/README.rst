@@ -17,6 +17,9 @@ place-5     a75c75c   global placement    +68.5     0         -12.2        not r
 cts-1       a75c75c   clock tree, repair  +6.1      0         +20.2/+8.8   not run   --      7,363.2
 grt-1       a75c75c   global route        +2.7      0         +15.9/+9.5   0         --      7,408
 route-1     a75c75c   detailed route      not read  --        --           --        20,317  stopped
+place-6     a09cc7b   global placement    +47.9     0         -12.1        0         --      6,609.5
+cts-2       a09cc7b   clock tree, repair  +0.9      0         +14.0/+8.7   not run   --      7,332.5
+grt-2       a09cc7b   global route        +0.3      0         +17.1/+10.0  0         --      7,367.0
 ==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
 
 place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
@@ -37,3 +40,6 @@ Records:
 * ``cts-1.rst``: pins moved, clock tree with the macros hung back on the register tree,
   repair at both corners, and global routing
 * ``route-1.rst``: detailed routing of grt-1, stopped before it converged
+* ``function-2.rst``: coverage and mutants after the fill-drop change
+* ``grt-2.rst``: cell padding, routing layer capacity and delay cells for hold, through
+  placement, the clock tree and global routing (place-6, cts-2, grt-2)
