@@ -93,6 +93,11 @@ names = ["axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wd
 reason = "CTRL holds bits [2:0] only, and no register stands behind the other write data bits"
 
 [[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register block answers OKAY (00) or SLVERR (10) only, so bit 0 of both responses is always 0"
+
+[[allow]]
 what = "unread_input"
 names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[6]", "req_addr[7]"]
 reason = "a load returns the aligned 16-byte chunk and a store is placed by its byte enables, so bits [3:0] select nothing, and bits [7:6] pick the bank outside the block"
