@@ -10,63 +10,83 @@ cycle and returns 16 bytes a cycle, with every load hit five cycles after its re
 The specification is [doc/plan.rst](doc/plan.rst) and the pins and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Layout after global routing, run grt-1](runs/global_route.png)
+![Routed layout of run signoff-1](runs/routed_first_pass.png)
 
-*Layout of run grt-1 after the clock tree and global routing: data macros in two rows of
-facing pairs, tag macros in the centre band, logic in the channels and the band.*
+*Layout of run signoff-1 after the router's first pass: data macros in two rows of facing
+pairs, tag macros in the centre band, logic in the channels and the band. The route still
+has violations (see Status).*
 
 ## Targets and results
 
+Figures from `signoff run` are on parasitics extracted from the route of signoff-1, which
+stopped after the router's first pass.
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1,041.6 ps), setup at SS 0.63 V 100 C with 5% OCV | WNS +2.7 ps, TNS 0 after the clock tree with global-route parasitics (+68.5 ps placed) | grt-1, place-5 |
-| Hold | met at SS and FF | +15.9 ps at SS and +9.5 ps at FF with global-route parasitics | grt-1 |
-| Size | about 46,000 cells, `WAYS` 3 or 4 | 45,972 cells at the first synthesis with `WAYS` = 4 (36,441 with 3), 46,422 now, 53,205 after the tree and hold repair; `WAYS` = 4 | place-1, place-4, grt-1 |
-| Utilization | scan netlist's cell area 44% of the core outside the macros | 43.9% | place-4 |
-| Outline | 1.5 times wider than tall | die 208.98 x 139.32 um, core 205.848 x 135.00 um | place-4 |
-| Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | function-1 (workload run) |
-| Throughput | one request a cycle, 16 bytes a cycle | 1,000 accepted and 16,000 load bytes a kilocycle | function-1 (workload run) |
-| SLVT share | at most 32% of cells | 3.92% | grt-1 |
-| Static IR drop | at most 3% per rail | not run yet | |
-| Bench | every run passes | 9 of 9 runs pass | function-1 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | function-1 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | function-1 |
+| Clock | 960 MHz (1,041.6 ps), setup at SS 0.63 V 100 C with 5% OCV | met, +1.7 ps at SS (+157.4 ps at TT, +231.4 ps at FF) | signoff-1 |
+| Hold | met at SS and FF | met, +16.2 ps at SS and +1.4 ps at FF | signoff-1 |
+| Size | about 46,000 cells, `WAYS` 3 or 4 | 46,290 cells synthesized with `WAYS` = 4 (36,441 with 3 at the first synthesis), 51,482 after the tree and repair | function-2, grt-2 |
+| Utilization | scan netlist's cell area 44% of the core outside the macros | 44.1% | place-6 |
+| Outline | 1.5 times wider than tall | die 208.98 x 139.32 um, core 205.848 x 135.00 um | place-6 |
+| Port registers | within 5% of the period of the clock's mean arrival | not met: `ld_data` 85.4 ps after the `clk` mean at SS (limit 52.1 ps) | signoff-1 |
+| Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | signoff-1 (workload run) |
+| Throughput | one request a cycle, 16 bytes a cycle | 1,000 accepted and 16,000 load bytes a kilocycle | signoff-1 (workload run) |
+| SLVT share | at most 32% of cells | 4.01% | signoff-1 |
+| Static IR drop | at most 3% per rail | not met: 4.75% on VDD, 3.49% on VSS, at the tag macros | signoff-1 |
+| Routing, DRC, LVS | clean | not met: the route of signoff-1 stopped after the router's first pass | signoff-1 |
+| Bench | every run passes | 9 of 9 runs pass on the RTL and both netlists | signoff-1 |
+| Coverage | 90% of lines and branches | 99.75% of lines, 99.48% of branches | signoff-1 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff-1 |
 
-Run records are in [runs/](runs/README.rst). The macros' timing views are typical-only
-fakeram views, so every timing figure that involves a macro is an estimate.
+Power on the workload run is 86.0 mW, 67.5 mW of it the macros' stated power. Run records
+are in [runs/](runs/README.rst). The macros' timing views are typical-only fakeram views,
+so every timing figure that involves a macro is an estimate.
 
 ## Status
 
-The RTL, the testbench and the flow through global routing are complete, and CI runs the
-bench, coverage and mutants, the flow through placement, the floorplan check and the early
-sign-off run. Detailed routing, the GDS and the full sign-off run are the next work, so
-**the design is not signed off**. Open items:
+**The design is not signed off.** The first full sign-off run (signoff-1) ended in SIGNOFF
+FAIL. Every miss stands in `signoff/pending` with its figure:
 
-- Detailed routing did not converge (20,317 violations after its first pass, mostly M2
-  and M3 pin access in the channels, run route-1) and was stopped, so there is no GDS yet.
-  `signoff run` has judged only the function group and the early checks, so no sign-off
-  miss is listed in `signoff/pending` yet, and the IR drop, DRC and LVS are not known.
-- RTL freeze is not declared, because the full sign-off reports that would call for the
-  last RTL changes have not run.
-- The `clk` tree is long (mean arrival 360 ps at SS, against 118 ps for `reg_clk`), which
-  costs the crossing paths between the two clocks about 240 ps, and hold repair added 4,733
-  buffers, most on scan-in pins. The return-queue and `ld_data` registers arrive up to
-  93 ps after the `clk` mean, which may break the sign-off port-skew limit.
-- Skew and insertion delay at the port registers, and the load latency, are held by the
-  `signoff` command's own clocks check and goals, so the project has no script of its own
-  for them.
+- Routing, DRC and LVS: signoff-1 judged a route that stopped after the router's first pass
+  (10,576 router markers, 402 DRC markers beyond a stock block's, 800 shorts), because the
+  full route of the same global route, which had 1,818 violations after its second pass,
+  could not finish in time for a sign-off run.
+- Port skew: the `ld_data` and return-queue registers at the east edge are clocked 85 ps
+  after the `clk` mean at SS (72 ps at FF), against 52 ps. They sit on the latest branch of
+  the free register tree.
+- Static IR drop: 4.75% on VDD and 3.49% on VSS at the tag macros in the centre band,
+  against 3%.
+- Slew: 13 pins on the scan enable's buffer tree are up to 7.6 ps over the 320 ps limit at
+  SS.
+- `runs/signoff.csv` is not written yet, because the figures of a route that stopped after
+  one pass are no reference.
+
+RTL freeze is declared at commit a09cc7b, the last change to `rtl/`. From here an RTL
+change needs a reason from a report, a review or a failing test, stated in its commit and
+its run record. The reports of signoff-1 call for no RTL change: every miss above is in
+the layout.
+
+Other open items:
+
 - Three mutants survive which, by our reasoning, cannot change an output: the reset value of one
   pseudo-LRU bit (every way is touched by its fill before a victim is chosen), the return
   queue's full guard (return slots are reserved, so the queue is never full), and the row
   read register's capture in the reset cycle (the register is always captured again before
   it is read).
+- The directed case `change_before_fill_victim` checks the order that the design uses for a
+  store accepted one cycle before a fill's first beat, where the interface document lets
+  the two fall either way. A design that ordered the fill first would fail it.
 - The Murphi pipeline model checks deadlock by rumur's stuttering check only, and it
   leaves out the enables, pseudo-LRU, the skid register and the queues
   ([model/murphi/README.rst](model/murphi/README.rst)).
 - The bench never runs shift mode, `WAYS` = 3, or a counter wrap. The chains are shifted
   on the netlist by `scripts/scan_shift.py` instead.
-- The flow through placement takes about 21 minutes, so CI ran 31 minutes in a fresh
-  clone with an empty `HOME`, longer than its 20-minute aim.
+- Skew and insertion delay at the port registers, and the load latency, are held by the
+  `signoff` command's own clocks check and goals, so the project has no script of its own
+  for them.
+- The flow through placement takes about 18 minutes, so CI ran 31 minutes in a fresh
+  clone with an empty `HOME` at the last measurement, longer than its 20-minute aim.
+- `make views` has not run end to end yet.
 
 ## Building and testing
 
@@ -81,7 +101,7 @@ model writes, then runs the lock, design and bench checks through `signoff`. Oth
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets; `check-floorplan-fails` shows it fail on a turned macro |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `grt`, `route`, `final` | the flow stage by stage: clock tree with repair at both corners, global route, detailed route, fill and GDS |
-| `make signoff` | rebuilds to GDS, then runs `signoff run signoff/makalu_l1d.toml` and the own checks (hours) |
+| `make signoff` | rebuilds to GDS, then runs `signoff run signoff/makalu_l1d.toml` and the own checks (hours); `FLOW_VARIANT` and `ROUTE_END_ITERATION` give a capped route in a variant of its own, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views (GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF, SDC) |
 | `make ci` | everything CI runs (`.ci/run` calls it) |
 | `make model` | the two Murphi models (needs rumur; outside CI) |
