@@ -33,8 +33,9 @@ global route        +0.3 ps     +17.1 ps     +10.0 ps     51,482  7,367.0     46
 cts-1, grt-1        +2.7 ps     +15.9 ps     +9.5 ps      53,205  7,408       4,733
 ==================  ==========  ===========  ===========  ======  ==========  ============
 
-Utilization as defined is 44.1% (6,609.5 um2 of cells over the core's 14,989.6 um2
-outside the macros). Global routing had no overflow at 27.9% usage (M2 52.3%, M3 50.0%,
+Utilization as defined, the scan netlist's cell area over the core outside the macros, is
+43.8% by ``scripts/check_floorplan.py``. The placed cells after buffering take 6,609.5 um2,
+44.1% of the 14,989.6 um2. Global routing had no overflow at 27.9% usage (M2 52.3%, M3 50.0%,
 M4 35.7%, M5 28.1%, M6 13.2%, M7 6.6%). The worst setup path at global route runs from
 ``req_valid`` to the enable of the request register's clock gate (+0.3 ps): the gate is
 clocked 211 ps ahead of the register that the input budget counts from.

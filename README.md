@@ -26,7 +26,7 @@ stopped after the router's first pass.
 | Clock | 960 MHz (1,041.6 ps), setup at SS 0.63 V 100 C with 5% OCV | met, +1.7 ps at SS (+157.4 ps at TT, +231.4 ps at FF) | signoff-1 |
 | Hold | met at SS and FF | met, +16.2 ps at SS and +1.4 ps at FF | signoff-1 |
 | Size | about 46,000 cells, `WAYS` 3 or 4 | 46,290 cells synthesized with `WAYS` = 4 (36,441 with 3 at the first synthesis), 51,482 after the tree and repair | function-2, grt-2 |
-| Utilization | scan netlist's cell area 44% of the core outside the macros | 44.1% | place-6 |
+| Utilization | scan netlist's cell area 44% of the core outside the macros | 43.8% (`scripts/check_floorplan.py`) | place-6 |
 | Outline | 1.5 times wider than tall | die 208.98 x 139.32 um, core 205.848 x 135.00 um | place-6 |
 | Port registers | within 5% of the period of the clock's mean arrival | not met: `ld_data` 85.4 ps after the `clk` mean at SS (limit 52.1 ps) | signoff-1 |
 | Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | signoff-1 (workload run) |
