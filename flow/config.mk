@@ -60,6 +60,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# Repair aims 10% under the slew limit: the routed scan enable tree came out 7.6 ps over it
+# at SS (run signoff-1), where the placement estimate had it within.
+export SLEW_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 

@@ -19,7 +19,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays between M6 and M7 stand 34 nm apart, and the rule deck wants 45.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# macros, whose M4 supply bars are reached by the M5 straps above them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x28} \
+# data macros, whose M4 supply bars are reached by the M5 straps above them
+define_pdn_grid -name data_macros -voltage_domains CORE -macro -cells {fakeram7_64x256} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid data_macros -layers {M4 M5}
+
+# The tag macros sit in the centre band, halfway between two feed rows of the chip's M8
+# grid, and with the core straps alone their supply dropped 4.75% (run signoff-1). Dense
+# M5 and M6 straps over each of them brought that to 2.73% on the same route.
+define_pdn_grid -name tag_macros -voltage_domains CORE -macro -cells {fakeram7_64x28} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid tag_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid tag_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.1
+add_pdn_connect -grid tag_macros -layers {M4 M5}
+add_pdn_connect -grid tag_macros -layers {M5 M6}
+add_pdn_connect -grid tag_macros -layers {M6 M7} -cut_pitch {0.078 0.078}
