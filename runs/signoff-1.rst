@@ -74,7 +74,22 @@ What each miss means:
   branch of the free register tree that is latest (see cts-1 and grt-2). A buffer distance
   of 60 um in the tree builder did not change it.
 * ``ir``: the worst drop is at the tag macros in the centre band, about 16 um in y from the
-  nearest feed rows of the chip's M8 grid (y = 54.0 and 86.4 um for VDD).
+  nearest feed rows of the chip's M8 grid (y = 54.0 and 86.4 um for VDD). Away from them
+  the drop stays under 10 mV (1.4%). The solver reads each tag macro's current at its
+  centre, and there only one M6 strap of each net crossed the macro, so most of the
+  current went through a few M5 to M6 vias. We added straps to copies of this run's
+  database and ran ``signoff run --only ir`` on them:
+
+  =====================================================  ==========  ==========
+  Straps added over each tag macro                       VDD drop    VSS drop
+  =====================================================  ==========  ==========
+  none (signoff-1)                                       4.75%       3.49%
+  M5 pairs every 1.08 um                                 3.51%       under 3%
+  M5 and M6 pairs every 1.08 um, joined to M4 and M7     2.73%       1.78%
+  =====================================================  ==========  ==========
+
+  The grid script now builds the last of these (2fbfb0e). It has not been through a full
+  flow yet.
 * ``routing``, ``drc``, ``lvs``: these follow from the router's first pass alone. The full
   route of the same global route had 1,818 violations after its second pass.
 * ``record``: no reference figures are written from a route that stopped after one pass.

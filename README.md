@@ -55,9 +55,11 @@ FAIL. Every miss stands in `signoff/pending` with its figure:
   after the `clk` mean at SS (72 ps at FF), against 52 ps. They sit on the latest branch of
   the free register tree.
 - Static IR drop: 4.75% on VDD and 3.49% on VSS at the tag macros in the centre band,
-  against 3%.
+  against 3%. Dense M5 and M6 straps over the tag macros, tried on a copy of the signoff-1
+  database, gave 2.73% and 1.78%. The grid script builds them now, but no full flow has
+  run with them yet.
 - Slew: 13 pins on the scan enable's buffer tree are up to 7.6 ps over the 320 ps limit at
-  SS.
+  SS. Repair now aims 10% under the limit, which has not been through a full flow yet.
 - `runs/signoff.csv` is not written yet, because the figures of a route that stopped after
   one pass are no reference.
 
