@@ -21,6 +21,7 @@ place-6     a09cc7b   global placement    +47.9     0         -12.1        0    
 cts-2       a09cc7b   clock tree, repair  +0.9      0         +14.0/+8.7   not run   --      7,332.5
 grt-2       a09cc7b   global route        +0.3      0         +17.1/+10.0  0         --      7,367.0
 signoff-1   a09cc7b   first pass, GDS     +1.7      0         +16.2/+1.4   0         16,055  7,367.0
+grt-3       a09cc7b   global route        +1.1      0         +19.6/+8.4   0         --      7,393.7
 ==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
 
 place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
@@ -45,5 +46,7 @@ Records:
 * ``function-2.rst``: coverage and mutants after the fill-drop change
 * ``signoff-1.rst``: the first sign-off run, on the global route of grt-2 taken through
   the router's first pass only
+* ``grt-3.rst``: the flow with the tag macro straps and the slew margin, through global
+  routing
 * ``grt-2.rst``: cell padding, routing layer capacity and delay cells for hold, through
   placement, the clock tree and global routing (place-6, cts-2, grt-2)
