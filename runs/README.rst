@@ -21,13 +21,14 @@ place-6     a09cc7b   global placement    +47.9     0         -12.1        0    
 cts-2       a09cc7b   clock tree, repair  +0.9      0         +14.0/+8.7   not run   --      7,332.5
 grt-2       a09cc7b   global route        +0.3      0         +17.1/+10.0  0         --      7,367.0
 signoff-1   a09cc7b   first pass, GDS     +1.7      0         +16.2/+1.4   0         16,055  7,367.0
+signoff-2   a09cc7b   64 passes, GDS      +5.6      0         +16.1/+0.3   0         3       7,367.0
 grt-3       a09cc7b   global route        +1.1      0         +19.6/+8.4   0         --      7,393.7
 ==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
 
 place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
 place-4 reads -11.8 ps (one endpoint). The DRC figures of route-1 and signoff-1 are the
-router's count after its first pass. signoff-1's slack is sign-off's, on extracted
-parasitics, and its hold is given at SS and FF. place-1's figures leave out setup paths from
+router's count after its first pass, and signoff-2's after its last. The slack of signoff-1 and signoff-2 is sign-off's, on
+extracted parasitics, and their hold is given at SS and FF. place-1's figures leave out setup paths from
 ``scan_en``, which the flow left free at the 1 ns period; the flow's constraints now cut
 those, since ``scan_en`` is held at 0 in ``func`` and shifts at 10 ns.
 
@@ -46,6 +47,8 @@ Records:
 * ``function-2.rst``: coverage and mutants after the fill-drop change
 * ``signoff-1.rst``: the first sign-off run, on the global route of grt-2 taken through
   the router's first pass only
+* ``signoff-2.rst``: the full detailed route of grt-2 and the sign-off run on it, whose
+  figures ``signoff.csv`` holds
 * ``grt-3.rst``: the flow with the tag macro straps and the slew margin, through global
   routing
 * ``grt-2.rst``: cell padding, routing layer capacity and delay cells for hold, through

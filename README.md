@@ -10,33 +10,33 @@ cycle and returns 16 bytes a cycle, with every load hit five cycles after its re
 The specification is [doc/plan.rst](doc/plan.rst) and the pins and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run signoff-1](runs/routed_first_pass.png)
+![Routed layout of run signoff-2](runs/routed.png)
 
-*Layout of run signoff-1 after the router's first pass: data macros in two rows of facing
-pairs, tag macros in the centre band, logic in the channels and the band. The route still
-has violations (see Status).*
+*Routed layout of run signoff-2: data macros in two rows of facing pairs, tag macros in the
+centre band, logic in the channels and the band.*
 
 ## Targets and results
 
-Figures from `signoff run` are on parasitics extracted from the route of signoff-1, which
-stopped after the router's first pass.
+Figures from `signoff run` are on parasitics extracted from the full route of signoff-2
+(flow of c4a22a8).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1,041.6 ps), setup at SS 0.63 V 100 C with 5% OCV | met, +1.7 ps at SS (+157.4 ps at TT, +231.4 ps at FF) | signoff-1 |
-| Hold | met at SS and FF | met, +16.2 ps at SS and +1.4 ps at FF | signoff-1 |
-| Size | about 46,000 cells, `WAYS` 3 or 4 | 46,290 cells synthesized with `WAYS` = 4 (36,441 with 3 at the first synthesis), 51,482 after the tree and repair | function-2, grt-2 |
+| Clock | 960 MHz (1,041.6 ps), setup at SS 0.63 V 100 C with 5% OCV | met, +5.6 ps at SS (+158.0 ps at TT, +232.9 ps at FF) | signoff-2 |
+| Hold | met at SS and FF | met, +16.1 ps at SS and +0.3 ps at FF | signoff-2 |
+| Size | about 46,000 cells, `WAYS` 3 or 4 | 46,290 cells synthesized with `WAYS` = 4 (36,441 with 3 at the first synthesis), 51,482 after the tree and repair | signoff-2 |
 | Utilization | scan netlist's cell area 44% of the core outside the macros | 43.8% (`scripts/check_floorplan.py`) | place-6 |
-| Outline | 1.5 times wider than tall | die 208.98 x 139.32 um, core 205.848 x 135.00 um | place-6 |
-| Port registers | within 5% of the period of the clock's mean arrival | not met: `ld_data` 85.4 ps after the `clk` mean at SS (limit 52.1 ps) | signoff-1 |
-| Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | signoff-1 (workload run) |
-| Throughput | one request a cycle, 16 bytes a cycle | 1,000 accepted and 16,000 load bytes a kilocycle | signoff-1 (workload run) |
-| SLVT share | at most 32% of cells | 4.01% | signoff-1 |
-| Static IR drop | at most 3% per rail | not met: 4.75% on VDD, 3.49% on VSS, at the tag macros | signoff-1 |
-| Routing, DRC, LVS | clean | not met: the route of signoff-1 stopped after the router's first pass | signoff-1 |
-| Bench | every run passes | 9 of 9 runs pass on the RTL and both netlists | signoff-1 |
-| Coverage | 90% of lines and branches | 99.75% of lines, 99.48% of branches | signoff-1 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff-1 |
+| Outline | 1.5 times wider than tall | die 208.98 x 139.32 um, core 205.848 x 135.00 um | signoff-2 |
+| Port registers | within 5% of the period of the clock's mean arrival | not met: `ld_data` 83.9 ps after the `clk` mean at SS (limit 52.1 ps) | signoff-2 |
+| Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | signoff-2 (workload run) |
+| Throughput | one request a cycle, 16 bytes a cycle | 1,000 accepted and 16,000 load bytes a kilocycle | signoff-2 (workload run) |
+| SLVT share | at most 32% of cells | 4.01% | signoff-2 |
+| Static IR drop | at most 3% per rail | not met: 4.75% on VDD, 3.49% on VSS, at the tag macros | signoff-2 |
+| Routing | no router marker | 3 markers (M4 spacing where the tag macros meet) | signoff-2 |
+| DRC, LVS | no class of error beyond a stock block's; every pin on its net | clean (DRC on the deck's 59 sampled windows) | signoff-2 |
+| Bench | every run passes | 9 of 9 runs pass on the RTL and both netlists | signoff-2 |
+| Coverage | 90% of lines and branches | 99.75% of lines, 99.48% of branches | signoff-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff-2 |
 
 Power on the workload run is 86.0 mW, 67.5 mW of it the macros' stated power. Run records
 are in [runs/](runs/README.rst). The macros' timing views are typical-only fakeram views,
@@ -44,31 +44,33 @@ so every timing figure that involves a macro is an estimate.
 
 ## Status
 
-**The design is not signed off.** The first full sign-off run (signoff-1) ended in SIGNOFF
-FAIL. Every miss stands in `signoff/pending` with its figure:
+**The design is not signed off.** The full sign-off run on the routed design (signoff-2)
+leaves three open items, each in `signoff/pending` with its figure, and passes every other
+check:
 
-- Routing, DRC and LVS: signoff-1 judged a route that stopped after the router's first pass
-  (10,576 router markers, 402 DRC markers beyond a stock block's, 800 shorts), because the
-  full route of the same global route, which had 1,818 violations after its second pass,
-  could not finish in time for a sign-off run.
-- Port skew: the `ld_data` and return-queue registers at the east edge are clocked 85 ps
-  after the `clk` mean at SS (72 ps at FF), against 52 ps. They sit on the latest branch of
-  the free register tree.
+- Routing: 3 M4 spacing markers where the stacked tag macros meet, on the wire to each
+  upper macro's `rdata[0]` pin.
+- Port skew: the `ld_data` and return-queue registers at the east edge are clocked 84 ps
+  after the `clk` mean at SS (70 ps at FF), against 52 ps. They sit on the latest branch of
+  the free register tree, whose delay is in its long wires.
 - Static IR drop: 4.75% on VDD and 3.49% on VSS at the tag macros in the centre band,
   against 3%. Dense M5 and M6 straps over the tag macros, tried on a copy of the signoff-1
-  database, gave 2.73% and 1.78%. The grid script builds them now, but no full flow has
-  run with them yet.
-- Slew: 13 pins on the scan enable's buffer tree are up to 7.6 ps over the 320 ps limit at
-  SS. Repair now aims 10% under the limit, which has not been through a full flow yet.
-- `runs/signoff.csv` is not written yet, because the figures of a route that stopped after
-  one pass are no reference.
+  database, gave 2.73% and 1.78%. The flow builds them since 2fbfb0e (grt-3), together with
+  slew repair aimed 10% under the limit, and that flow has not been routed and signed off
+  yet.
+
+signoff-1 ran the same global route through the router's first pass only, to have a
+sign-off run early. `runs/signoff.csv` holds the figures of signoff-2.
 
 RTL freeze is declared at commit a09cc7b, the last change to `rtl/`. From here an RTL
 change needs a reason from a report, a review or a failing test, stated in its commit and
-its run record. The reports of signoff-1 call for no RTL change: every miss above is in
-the layout.
+its run record. The reports of signoff-1 and signoff-2 call for no RTL change: every open
+item is in the layout.
 
 Other open items:
+
+- Hold at FF is met by only 0.3 ps, on the input path from `fill_data[29]` to the fill
+  register (signoff-2). The next route can move it either way.
 
 - Three mutants survive which, by our reasoning, cannot change an output: the reset value of one
   pseudo-LRU bit (every way is touched by its fill before a victim is chosen), the return
