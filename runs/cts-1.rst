@@ -29,4 +29,5 @@ therefore arrive up to 93 ps after the ``clk`` mean, and the ``evict_data`` regi
 
 ``signoff run --early`` on the global-route database passed, and the own checks passed on
 it too (16 chains and 9,115 flops shifted, no control output unknown after reset, SLVT
-3.92% of cells). Detailed routing of this database is run route-1.
+3.92% of cells). Detailed routing of this database is run route-1. The layout picture
+after global routing is ``global_route.png``.

@@ -90,7 +90,7 @@ Other open items:
   for them.
 - The flow through placement takes about 18 minutes, so CI ran 31 minutes in a fresh
   clone with an empty `HOME` at the last measurement, longer than its 20-minute aim.
-- `make views` has not run end to end yet.
+- `make views` ran once, on the database of signoff-2. The views are not compared with anything yet (no `[[rebuilt]]` entry).
 
 ## Building and testing
 
