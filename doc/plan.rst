@@ -559,6 +559,11 @@ cases named ``murphi_*``. The self-checking testbench is written from the interf
 document, and its workload run holds one load, or one store to the buffered set, every
 cycle for at least 1,000 cycles.
 
+The final drop's bench adds a case for its side register: a store miss to line A merges
+and completes while the fetch of line B in another set is outstanding, B's fill arrives
+first, and A's later fill must then merge around the stored bytes, with no deadlock on
+the fill link.
+
 =============================  =====================================  =========================
 Figure (workload run)          Target                                 Unit
 =============================  =====================================  =========================
