@@ -95,9 +95,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl
 
 # eco
 # Setup is repaired to 0 on the extracted parasitics that sign-off reads, and hold only where
-# it misses. A hold buffer must be routed, and the router started afresh on the routed bank
-# reworked about a thousand places and then stopped on a pin without an access point
-# (DRT-1231, run signoff-3).
+# it misses, because a hold buffer must be routed, and the router started afresh on the
+# routed bank reworks about a thousand places (run signoff-3).
 export ECO_HOLD_MARGIN = 0
 export ECO_SETUP_MARGIN = 0
 

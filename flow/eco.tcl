@@ -162,7 +162,32 @@ if {$needs_hold || $needs_setup} {
   }
   global_route -end_incremental
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
+
+  # A fresh router session can find no access point for a pin on a net that was not touched
+  # (DRT-1231, run signoff-3). The nets of that pin's cell then lose their wires as well, and
+  # the router starts again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output -> cell_name]} {
+      error $message
+    }
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on a pin of $cell_name, which is not in the block"
+    }
+    puts $report "router attempt $attempt: no access point on $cell_name, whose nets are routed again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
