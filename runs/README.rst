@@ -63,6 +63,8 @@ Records:
 * ``signoff-3.rst``: the route of grt-5 in seven passes, the hold margin between global route
   and extraction, the ECO stage, and the sign-off run whose figures ``signoff.csv`` holds
 * ``grt-6.rst``: the global route of cts-5 again, without buffer removal in the setup repair
+* ``ir-copies.rst``: where the drop at the tag macros lies, and three supply grids tried on
+  copies of signoff-3's route
 * ``grt-f1.rst``: the final drop through placement, the clock tree and global routing
 * ``grt-2.rst``: cell padding, routing layer capacity and delay cells for hold, through
   placement, the clock tree and global routing (place-6, cts-2, grt-2)
