@@ -139,9 +139,10 @@ placement, so their lengths and order come with each revision's netlist.
 Supply
 ======
 
-``VDD`` and ``VSS`` are the block's M7 straps. The chip's M8 and M9 grid must connect
-to every M7 strap where it crosses one, since the block's static IR drop is analysed from
-those crossing points. The block keeps its drop within 3% of the supply on each rail with
+``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide, VDD and VSS alternating
+every 1.8 um. The chip's M8 and M9 grid must connect to every M7 strap where it crosses
+one, since the block's static IR drop is analysed from those crossing points, with the M8
+rows of each rail every 32.4 um. The block keeps its drop within 3% of the supply on each rail with
 4 mW per data macro and 0.6 mW per tag macro. That 3% is the block's share only, because
 the drop in the chip's grid above it adds to it.
 

@@ -374,12 +374,13 @@ only zero gaps and the channels, which are far wider than 18 um.
 The center band runs west to east between the rows. From west to east it holds the
 request and skid registers with the store response queue, the access stage with the tag
 copy and compare, the four tag macros, and the load gather with the return queue at the
-east edge. The tag macros are placed R0 in a column, abutting one another, with their
-pins to the west towards the compare. The column is 24 um tall and abuts the north row
-under the backs of slices 5 and 6, so its gap to the south row is the band height less
-24 um, which must be at least 18 um. The fill and eviction registers sit along the
-band's south side and in the south channel mouths, and the register block on the band's
-north side beside the tag column.
+east edge. The tag macros are placed R0 in a column over the middle of the east channel,
+centred in the band's height, with their pins to the west towards the compare. They stand
+48 nm apart (one M4 pitch), because the wire into each upper macro's lowest pin runs along
+the macro below, whose obstruction needs the wide-metal spacing. The column is 24.1 um
+tall and leaves about 8.6 um to each row, and 44 um of rows to its east. The fill and
+eviction registers sit along the band's south side and in the south channel mouths, and
+the register block on the band's north side beside the tag column.
 
 Pins are placed by interface on their own edge, in slice order, nearest the logic they
 serve: requests and store responses, clocks and resets on the west edge, the load
@@ -392,10 +393,19 @@ Power grid
 ==========
 
 The grid has M1 and M2 rails under the standard-cell rows, vertical M5 and horizontal
-M6 straps, and vertical M7 straps, which are the block's supply pins. The macros'
-supply pins are M4 stripes reached by the M5 straps over them. The chip's M8 and M9 grid
+M6 straps at a 5.4 um pitch, and vertical M7 straps, which are the block's supply pins.
+The macros' supply pins are M4 stripes reached by the M5 straps over them, and the tag
+macros get M5 and M6 straps of their own at a 1.08 um pitch. The chip's M8 and M9 grid
 feeds the M7 straps where they cross, and static IR drop is analysed from those
 crossing points. Signals route on M2 to M7.
+
+The tag column lies halfway between two of the chip's VDD rows, which run every 32.4 um,
+and its current runs along the M7 straps above it to them. With M7 straps every 10.8 um
+only two VDD straps crossed the column, and they alone dropped 28 mV. M7 can be no wider
+than 0.64 um, so VDD and VSS straps of 0.544 um alternate every 1.8 um, and four VDD
+straps cross the column. Sign-off charges each tag macro 3.33 mW, the Liberty's clock
+power and leakage with the 0.6 mW of the requirements added, so the grid is sized for
+about five times the tag macros' power.
 
 Clock gating and scan
 =====================
