@@ -75,6 +75,69 @@ if {[worst max slow] < $setup_margin} {
   puts $report "threshold swaps to SL for setup: $setup_swaps"
 }
 
+# Slew by the same swaps: the driver of a net with a pin over the limit goes to its SL twin,
+# which has the same footprint and a stronger output. The routed bank had one such pin, 5.5 ps
+# over after extraction, where global routing had seen none (run signoff-4).
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc swap_slew_drivers {} {
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set round 0} {$round < 5} {incr round} {
+    set changed 0
+    foreach pin [slew_violators] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      }
+      if {$inst eq "NULL"} {
+        utl::warn FLW 962 "No instance for the slew violator $pin."
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set cell [$driver getInst]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$cell getMaster] getName] -> stem]} {
+          continue
+        }
+        set twin [[ord::get_db] findMaster ${stem}SL]
+        if {$twin ne "NULL" && [$cell swapMaster $twin]} {
+          incr changed
+        }
+      }
+    }
+    incr swapped $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $swapped
+}
+
+set slew_pins [llength [slew_violators]]
+if {$slew_pins} {
+  set slew_swaps [swap_slew_drivers]
+  puts $report "pins over the slew limit: $slew_pins, drivers swapped to SL: $slew_swaps, pins over after: [llength [slew_violators]]"
+}
+
 set needs_hold 0
 set needs_setup 0
 foreach scene {slow fast} {
