@@ -169,3 +169,12 @@ reason = "the register block answers OKAY (00) or SLVERR (10) only, so bit 0 of 
 what = "unread_input"
 names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[6]", "req_addr[7]"]
 reason = "a load returns the aligned 16-byte chunk and a store is placed by its byte enables, so bits [3:0] select nothing, and bits [7:6] pick the bank outside the block"
+
+# hand-off views, written by make views and committed under views/base
+[[rebuilt]]
+committed = "views/base/makalu_l1d.lef"
+built = "build/views/base/makalu_l1d.lef"
+
+[[rebuilt]]
+committed = "views/base/makalu_l1d_*.lib"
+built = "build/views/base/makalu_l1d_*.lib"
