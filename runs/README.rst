@@ -31,11 +31,12 @@ grt-5       a09cc7b   global route        -28.8     -51.7     +11.5/+10.0  0    
 grt-f1      bf8bdbd   global route        +0.4      0         +21.1/+10.0  0         --      7,706.5
 signoff-3   a09cc7b   7 passes, ECO, GDS  +13.0     0         +7.0/+4.1    0         0       7,311.6
 grt-6       a09cc7b   global route        +0.4      0         +11.5/+10.0  0         --      7,311.7
+signoff-4   a09cc7b   8 passes, ECO, GDS  +9.9      0         +13.8/+2.9   0         0       7,317.7
 ==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
 
 place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
 place-4 reads -11.8 ps (one endpoint). The DRC figures of route-1 and signoff-1 are the
-router's count after its first pass, and signoff-2's after its last. The slack of signoff-1, signoff-2 and signoff-3 is sign-off's, on
+router's count after its first pass, and signoff-2's after its last. The slack of signoff-1 to signoff-4 is sign-off's, on
 extracted parasitics, and their hold is given at SS and FF. place-1's figures leave out setup paths from
 ``scan_en``, which the flow left free at the 1 ns period; the flow's constraints now cut
 those, since ``scan_en`` is held at 0 in ``func`` and shifts at 10 ns.
@@ -63,6 +64,8 @@ Records:
 * ``signoff-3.rst``: the route of grt-5 in seven passes, the hold margin between global route
   and extraction, the ECO stage, and the sign-off run whose figures ``signoff.csv`` holds
 * ``grt-6.rst``: the global route of cts-5 again, without buffer removal in the setup repair
+* ``signoff-4.rst``: the full rebuild with the new grid, the slew swap in the ECO stage,
+  and the run that signed off the base revision
 * ``ir-copies.rst``: where the drop at the tag macros lies, and three supply grids tried on
   copies of signoff-3's route
 * ``grt-f1.rst``: the final drop through placement, the clock tree and global routing
