@@ -138,6 +138,61 @@ if {$slew_pins} {
   puts $report "pins over the slew limit: $slew_pins, drivers swapped to SL: $slew_swaps, pins over after: [llength [slew_violators]]"
 }
 
+# Hold by the opposite swaps: cells on the data path of a hold miss at FF go to their slower
+# twin (SL to L, L to R), and a swap stays only if setup at SS and slew stay met. This needs
+# no route either, where a hold buffer starts the router afresh on the whole bank.
+proc swap_for_hold {hold_margin setup_margin} {
+  set swapped 0
+  set tried {}
+  for {set round 0} {$round < 10} {incr round} {
+    set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -slack_max $hold_margin]
+    if {![llength $paths]} {
+      break
+    }
+    set changed 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq "" || [dict exists $tried [get_full_name $cell]]} {
+          continue
+        }
+        dict set tried [get_full_name $cell] 1
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+          continue
+        }
+        set twin [get_lib_cells -quiet */${stem}[dict get {SL L L R} $flavour]]
+        if {$twin eq ""} {
+          continue
+        }
+        set slews [llength [slew_violators]]
+        replace_cell $cell [lindex $twin 0]
+        if {[worst max slow] < $setup_margin || [llength [slew_violators]] > $slews} {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        } else {
+          incr changed
+        }
+      }
+    }
+    incr swapped $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $swapped
+}
+
+set hold_misses 0
+foreach scene {slow fast} {
+  if {[worst min $scene] < $hold_margin} {
+    set hold_misses 1
+  }
+}
+if {$hold_misses} {
+  set hold_swaps [swap_for_hold $hold_margin $setup_margin]
+  puts $report "threshold swaps to slower twins for hold: $hold_swaps"
+}
+
 set needs_hold 0
 set needs_setup 0
 foreach scene {slow fast} {
