@@ -32,12 +32,13 @@ grt-f1      bf8bdbd   global route        +0.4      0         +21.1/+10.0  0    
 signoff-3   a09cc7b   7 passes, ECO, GDS  +13.0     0         +7.0/+4.1    0         0       7,311.6
 grt-6       a09cc7b   global route        +0.4      0         +11.5/+10.0  0         --      7,311.7
 signoff-4   a09cc7b   8 passes, ECO, GDS  +9.9      0         +13.8/+2.9   0         0       7,317.7
+signoff-f1  a09cc7b+  8 passes, ECO, GDS  +3.4      0         +7.8/+5.6    0         0       7,670.6
 ==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
 
 place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
 place-4 reads -11.8 ps (one endpoint). The DRC figures of route-1 and signoff-1 are the
-router's count after its first pass, and signoff-2's after its last. The slack of signoff-1 to signoff-4 is sign-off's, on
-extracted parasitics, and their hold is given at SS and FF. place-1's figures leave out setup paths from
+router's count after its first pass, and signoff-2's after its last. The slack of signoff-1 to signoff-4 and signoff-f1 is sign-off's, on
+extracted parasitics, and their hold is given at SS and FF. signoff-f1 is the final drop, the base RTL with ``eco/final/rtl.patch``. place-1's figures leave out setup paths from
 ``scan_en``, which the flow left free at the 1 ns period; the flow's constraints now cut
 those, since ``scan_en`` is held at 0 in ``func`` and shifts at 10 ns.
 
@@ -66,6 +67,8 @@ Records:
 * ``grt-6.rst``: the global route of cts-5 again, without buffer removal in the setup repair
 * ``signoff-4.rst``: the full rebuild with the new grid, the slew swap in the ECO stage,
   and the run that signed off the base revision
+* ``signoff-f1.rst``: the final drop routed, its ECO by threshold swaps, its sign-off
+  run with the random-start gate-level failures, and the DEF comparison of the two revisions
 * ``ir-copies.rst``: where the drop at the tag macros lies, and three supply grids tried on
   copies of signoff-3's route
 * ``grt-f1.rst``: the final drop through placement, the clock tree and global routing

@@ -17,3 +17,22 @@ makalu_l1d,setup_slack_ns,0.009946
 makalu_l1d,synth_cells,46290
 makalu_l1d,timed_endpoints,42474
 makalu_l1d,wire_length_um,467830
+makalu_l1d_final,bench_accepted_per_kcycle,1000
+makalu_l1d_final,bench_cycles,3982
+makalu_l1d_final,bench_load_bytes_per_kcycle,16000
+makalu_l1d_final,bench_load_latency_array,5
+makalu_l1d_final,bench_load_latency_buffer,5
+makalu_l1d_final,bench_store_misses_per_kcycle,165
+makalu_l1d_final,cell_area_um2,7670.63
+makalu_l1d_final,core_area_um2,27789.5
+makalu_l1d_final,die_area_um2,29115.1
+makalu_l1d_final,excepted_endpoints,0
+makalu_l1d_final,exceptions,2
+makalu_l1d_final,hold_slack_ns,0.005567
+makalu_l1d_final,load_latency_difference,0
+makalu_l1d_final,period_ns,1.0416
+makalu_l1d_final,power_mw,83.6449
+makalu_l1d_final,setup_slack_ns,0.003352
+makalu_l1d_final,synth_cells,48238
+makalu_l1d_final,timed_endpoints,44286
+makalu_l1d_final,wire_length_um,484601

@@ -183,3 +183,12 @@ reason = "a load returns the aligned 16-byte chunk and a store is placed by its 
 # interface leaves free, so no rate follows from them.
 [[goal]]
 figure = "bench_store_misses_per_kcycle"
+
+# hand-off views, written by make views-final and committed under views/final
+[[rebuilt]]
+committed = "views/final/makalu_l1d.lef"
+built = "build/views/final/makalu_l1d.lef"
+
+[[rebuilt]]
+committed = "views/final/makalu_l1d_*.lib"
+built = "build/views/final/makalu_l1d_*.lib"

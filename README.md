@@ -10,9 +10,9 @@ cycle and returns 16 bytes a cycle, with every load hit five cycles after its re
 The specification is [doc/plan.rst](doc/plan.rst) and the pins and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run signoff-3](runs/routed.png)
+![Routed layout of run signoff-4](runs/routed.png)
 
-*Routed layout of the base revision, run signoff-3: data macros in two rows of facing pairs,
+*Routed layout of the base revision, run signoff-4: data macros in two rows of facing pairs,
 the four tag macros stacked in the centre band with small gaps, logic in the channels and
 the band.*
 
@@ -21,74 +21,89 @@ the band.*
 The project holds two revisions of the bank. The base revision is the RTL in `rtl/`. The
 final drop adds store-miss merging through the patches in `eco/final/`, in the same
 outline, pins, macro placement and grid. Figures from `signoff run` are on parasitics
-extracted from the base revision's full route, run signoff-3 (RTL a09cc7b, flow of
-d4aa1e4).
+extracted from each revision's full route: the base revision in run signoff-4 (RTL
+a09cc7b, flow of a11e9c6, views and records of 008036b), the final drop in run signoff-f1
+(the same RTL with `eco/final/rtl.patch`, flow of 0b6e9b3).
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Clock | 960 MHz (1,041.6 ps), setup at SS 0.63 V 100 C with 5% OCV | met, +13.0 ps at SS (+165.3 ps at TT, +228.1 ps at FF) | signoff-3 |
-| Hold | met at SS and FF | met, +7.0 ps at SS and +4.1 ps at FF | signoff-3 |
-| Size | about 46,000 cells, `WAYS` 3 or 4 | 46,290 cells synthesized with `WAYS` = 4 (36,441 with 3 at the first synthesis), 50,853 after the tree and repair | signoff-3 |
-| Utilization | scan netlist's cell area 44% of the core outside the macros (final drop near 48%) | 43.8% (`scripts/check_floorplan.py`); final drop 46.22% | place-6, grt-f1 |
-| Outline | 1.5 times wider than tall, die area 29,000 to 29,120 um2 | die 208.98 x 139.32 um (29,115.1 um2), core 205.848 x 135.00 um | signoff-3 |
-| Port registers | within 5% of the period of the clock's mean arrival | met, at most 40.0 ps from the `clk` mean (limit 52.1 ps) | signoff-3 |
-| Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | signoff-3 (workload run) |
-| Throughput | one request a cycle, 16 bytes a cycle | 1,000 accepted and 16,000 load bytes a kilocycle | signoff-3 (workload run) |
-| SLVT share | at most 32% of cells | 4.03% | signoff-3 |
-| Static IR drop | at most 3% per rail | not met: 5.98% on VDD, 4.23% on VSS, at the tag macros | signoff-3 |
-| Slew | Liberty's and the SDC's limit (320 ps) | not met: 57 pins on one `rst_n` distribution net, worst 415 ps at SS | signoff-3 |
-| Routing | no router marker | none; the router converged in 7 passes | signoff-3 |
-| DRC, LVS | no class of error beyond a stock block's; every pin on its net | clean (DRC on the deck's 59 sampled windows) | signoff-3 |
-| Bench | every run passes | 9 of 9 runs pass on the RTL and both netlists | signoff-3 |
-| Coverage | 90% of lines and branches | 99.75% of lines, 99.48% of branches | signoff-3 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff-3 |
+| Target | Specification | Base revision | Final drop | Run |
+|---|---|---|---|---|
+| Clock | 960 MHz (1,041.6 ps), setup at SS 0.63 V 100 C with 5% OCV | met, +9.9 ps at SS (+159.2 ps at TT, +229.0 ps at FF) | met, +3.4 ps at SS (+182.1 ps at TT, +232.4 ps at FF) | signoff-4, signoff-f1 |
+| Hold | met at SS and FF | met, +13.8 ps at SS and +2.9 ps at FF | met, +7.8 ps at SS and +5.6 ps at FF | signoff-4, signoff-f1 |
+| Size | about 46,000 cells, `WAYS` 3 or 4 | 46,290 cells synthesized with `WAYS` = 4 (36,441 with 3 at the first synthesis), 50,912 after the tree and repair | 48,238 cells synthesized, 52,686 after the tree and repair | signoff-4, signoff-f1 |
+| Utilization | scan netlist's cell area 44% of the core outside the macros (final drop near 48%) | 43.8% (`scripts/check_floorplan.py`) | 46.22% | place-6, grt-f1 |
+| Outline | 1.5 times wider than tall, die area 29,000 to 29,120 um2 | die 208.98 x 139.32 um (29,115.1 um2), core 205.848 x 135.00 um | equal to the base revision (frozen) | signoff-4, signoff-f1 |
+| Port registers | within 5% of the period of the clock's mean arrival | met, at most 45.5 ps from the `clk` mean (limit 52.1 ps) | met, at most 40.1 ps | signoff-4, signoff-f1 |
+| Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | 5 and 5 | signoff-4, signoff-f1 (workload run) |
+| Throughput | one request a cycle, 16 bytes a cycle | 1,000 accepted and 16,000 load bytes a kilocycle | 1,000 accepted and 16,000 load bytes a kilocycle, 165 store misses a kilocycle | signoff-4, signoff-f1 (workload run) |
+| SLVT share | at most 32% of cells | 4.05% | 3.54% | signoff-4, signoff-f1 |
+| Static IR drop | at most 3% per rail, 4 mW per data macro and 0.6 mW per tag macro | met, 2.27% on VDD and 1.08% on VSS, with sign-off's heavier macro power (see below) | met, 2.27% and 1.07% | signoff-4, signoff-f1 |
+| Slew | Liberty's and the SDC's limit (320 ps) | met, after one threshold swap in the ECO stage | met | signoff-4, signoff-f1 |
+| Routing | no router marker | none; the router converged in 8 passes | none; 8 passes | signoff-4, signoff-f1 |
+| DRC, LVS | no class of error beyond a stock block's; every pin on its net | clean (DRC on the deck's 59 sampled windows) | clean | signoff-4, signoff-f1 |
+| Bench | every run passes | 9 of 9 runs pass on the RTL and both netlists | 9 of 9 on the RTL; gate-level runs fail from a random start (see Status) | signoff-4, signoff-f1 |
+| Coverage | 90% of lines and branches | 99.75% of lines, 99.48% of branches | 99.80% of lines, 99.57% of branches | signoff-4, signoff-f1 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | signoff-4, signoff-f1 |
 
-Power on the workload run is 86.1 mW, 67.5 mW of it the macros' stated power. Run records
-are in [runs/](runs/README.rst). The macros' timing views are typical-only fakeram views,
+Power on the workload run is 86.0 mW, 67.5 mW of it in the macros (signoff-4). Sign-off
+charges each macro its Liberty's clock power and leakage (2.7 mW for either size) with the
+requirements' 4 mW or 0.6 mW added, so each tag macro counts 3.33 mW in the IR analysis,
+5.5 times the requirements' figure, and the grid is sized for that. Run records are in
+[runs/](runs/README.rst). The macros' timing views are typical-only fakeram views,
 so every timing figure that involves a macro is an estimate.
 
-The final drop passes its function checks (`make test-final` in the CI run of c800f64:
-9 of 9 bench runs with every directed case of review rows R18 to R35, 99.80% of lines and
-99.57% of branches, 29 of 30 and 18 of 20 mutants). Its layout has reached global routing with +0.4 ps of setup and no
-overflow (grt-f1). It has not been routed or signed off.
+The final drop was routed and signed off in run signoff-f1 (same flow, RTL a09cc7b with
+`eco/final/rtl.patch`). Its layout passes every check: setup +3.4 ps at SS, hold +5.6 ps
+at FF, port flops within 40.1 ps of the `clk` mean, IR drop 2.27% and 1.07%, no router
+marker, DRC and LVS clean, and the pins, pin order and outline equal to the base
+revision's. Its bench passes 9 of 9 runs with every directed case of review rows R18 to
+R35, with 99.80% of lines, 99.57% of branches, 29 of 30 and 18 of 20 mutants, and 165
+store misses a kilocycle in its workload run. `make compare-defs` finds the two routed
+DEFs equal in outline, macro placement and all 53,516 supply shapes
+([runs/compare_defs.txt](runs/compare_defs.txt)).
 
 ## Status
 
-**Neither revision is signed off.** The base revision's full sign-off run (signoff-3)
-leaves two classes open, each in `signoff/pending` with its figure, and passes every other
-check, the three own checks included:
+**The base revision is signed off.** `make signoff-base SIGNOFF_ARGS=--record` gave
+`SIGNOFF PASS makalu_l1d: 29 passed` in run signoff-4, with `signoff/pending` empty of base
+rows and the scan shift, four-state and SLVT checks passing (commit 008036b, and again
+with the flow of 0b6e9b3, which changed nothing on the base). The classes that signoff-3
+left open are closed at their causes:
 
-- Static IR drop: 5.98% on VDD and 4.23% on VSS, in the tag macros, against 3%. It rose
-  from 4.75% and 3.49% in signoff-2. The middle two tag macros have half the M6 straps and
-  half the vias of the outer two, because the per-macro grids overlap across the 48 nm
-  gaps that the stack gained to clear the routing markers. Without the grids' north and
-  south halo, tried on a copy of the routed database, the drop read 4.48% and 3.28%, so
-  more of the feed into the stack must change too.
-- Slew: 57 loads of one `rst_n` distribution net (105 loads) see up to 415 ps against
-  320 ps. The setup repair at global route had removed a buffer and joined 45 loads to
-  that net after the slew repair ran. Run again without buffer removal, the same global
-  route has no pin over the limit and meets setup (grt-6), and the flow now sets that, but
-  it has not been routed and signed off.
+- Static IR drop, 5.98% to 2.27%. About 90% of the drop lay in the two M7 straps that
+  crossed the tag macro stack, between the chip's VDD rows 32.4 um apart. M7 can be no
+  wider than 0.64 um, so the M7 straps now stand every 1.8 um (four VDD straps over the
+  stack), and the tag macro grids lost their north and south halos, which overlapped
+  across the 48 nm gaps ([runs/ir-copies.rst](runs/ir-copies.rst)).
+- Slew, 57 pins to none. The repairs after the tree no longer remove buffers (grt-6), and
+  the ECO stage swaps the driver of any net with a pin over the limit to its SL twin, which
+  cleared the one pin that extraction showed (325.5 ps).
 
-The three classes that signoff-2 left open are closed at their causes: the tag macros
-stand one M4 pitch apart, so the router converged in seven passes with no marker, and each
-macro clock pin now hangs on the clock tree through its own buffer, which brought the load
-return flops from 84 ps to 35 ps after the clock mean. Hold at FF, met by 0.3 ps in
-signoff-2, is +4.1 ps: the global-route estimate of the clock tree is 15 to 18 ps slow and
-uneven between branches, and the flow now times the route on extracted parasitics in an
-ECO stage before the finish.
+**The final drop is not signed off.** Its sign-off run fails one check, `gatesim`: four
+bench runs fail on both netlists when the flops start at all ones or at random, and the
+same runs fail on the RTL under Verilator with such a start. A register of the
+store-miss merging leaves reset with a value that matters. The fault is not found yet,
+and `signoff/pending` lists it (run signoff-f1). Its fix changes the RTL patch, so the
+final drop's flow then reruns from synthesis (about four hours to sign-off at 8 threads).
+Release 1.0 waits for it.
 
 RTL freeze is declared at commit a09cc7b, the last change to `rtl/`. From here an RTL
 change needs a reason from a report, a review or a failing test, stated in its commit and
-its run record. No report so far calls for one: every open item is in the layout.
+its run record. No report so far calls for one in the base revision.
 
 Other open items:
 
-- The ECO stage repairs setup by threshold swaps, which need no new route. Its fallback,
-  sizing and hold buffers with a new route of their nets, stopped on the bank with a pin
-  that had no access point after the router reworked about a thousand places (signoff-3),
-  and hold is therefore repaired there only where it misses. That fallback is not working
-  on the bank.
+- The ECO stage repairs setup, slew and hold by threshold swaps, which need no new route
+  (signoff-f1 needed 13 swaps for setup and 2 for hold). Its last fallback, sizing and hold
+  buffers with a new route of their nets, starts the router afresh on the whole bank: 893
+  violations after 33 minutes of its first pass on the final drop, and it stopped on a pin
+  without an access point in signoff-3. It retries that stop by routing the pin's nets
+  again, which has not run to the end on the bank.
+- Sign-off charges each tag macro 3.33 mW and each data macro 6.77 mW, the Liberty's clock
+  power and leakage with the requirements' 0.6 mW and 4 mW added, so the IR figures are
+  pessimistic against the requirements' power.
+- The four-state check (Icarus, no control output unknown after reset) passed on the final
+  drop, where the random-start gate-level runs fail, so it does not catch this kind of
+  reset fault.
 - Three mutants survive in both revisions which, by our reasoning, cannot change an output:
   the reset value of one pseudo-LRU bit (every way is touched by its fill or its opening
   store before a victim is chosen), the return queue's full guard (return slots are
@@ -107,14 +122,16 @@ Other open items:
 - Skew and insertion delay at the port registers, and the load latency, are held by the
   `signoff` command's own clocks check and goals, so the project has no script of its own
   for them.
-- CI, with both revisions' tests and flows through placement side by side, ran 11.5
-  minutes (687 s) from a fresh clone with an empty `HOME` at commit c800f64, on this
-  15-core machine with no other job running.
+- Hold at FF has 2.9 ps of margin in the base revision, and its port flops 6.6 ps below
+  their limit.
+- CI, with both revisions' tests and flows through placement side by side, ran 13 minutes
+  (783 s) from a fresh clone with an empty `HOME` at commit 7a027fb, while two detailed
+  routes shared the 15-core machine.
 - The final drop's store-miss figure (165 store misses a kilocycle in its workload run) has
   no bound: the plan states no throughput for a store stream.
-- `make views` has not run on signoff-3's database, and the views are not committed or
-  compared with anything yet (no `[[rebuilt]]` entry). The DEF comparison of the two
-  revisions has only run on placed DEFs, where it passed.
+- The LEF and Liberty views of both revisions are committed under `views/`, written by
+  `make views` and `make views-final`, and sign-off holds them equal to the rebuilt ones
+  (`[[rebuilt]]`). The final drop's views will change with its RTL fix.
 
 ## Building and testing
 
@@ -159,3 +176,4 @@ Verilog, Python 3 and, for `make model`, rumur. Build output goes to `build/`.
 | `signoff/` | sign-off configurations of both revisions and the locked limits |
 | `doc/` | specification, interface, design review table, integration notes |
 | `runs/` | run table, run records and pictures |
+| `views/` | LEF and Liberty (SS, FF) of each revision, written by `make views` and `make views-final` |
