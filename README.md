@@ -124,9 +124,9 @@ Other open items:
   for them.
 - Hold at FF has 2.9 ps of margin in the base revision, and its port flops 6.6 ps below
   their limit.
-- CI, with both revisions' tests and flows through placement side by side, ran 13 minutes
-  (783 s) from a fresh clone with an empty `HOME` at commit 7a027fb, while two detailed
-  routes shared the 15-core machine.
+- CI, with both revisions' tests and flows through placement side by side, ran 8.1 minutes
+  (488 s) from a fresh clone with an empty `HOME` at commit 7c1cade, exit 0, on this
+  15-core machine with no other job running.
 - The final drop's store-miss figure (165 store misses a kilocycle in its workload run) has
   no bound: the plan states no throughput for a store stream.
 - The LEF and Liberty views of both revisions are committed under `views/`, written by
