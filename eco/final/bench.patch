@@ -82,8 +82,8 @@
    // run settings
    string       test_name;
 +  string       revision_name;
-+  bit          final_drop;
-+  int          counter_count;
++  bit          final_drop = 1'b0;
++  int          counter_count = 0;
    int unsigned seed;
    bit          ways_stress;
    int          max_errors;
@@ -96,28 +96,28 @@
 +  held_line_t   records[$];
 +  logic [511:0] row_bytes [SETS][WAYS];
 +  logic [63:0]  row_known [SETS][WAYS];
-+  logic         waiting_valid;
-+  logic         waiting_released;
++  logic         waiting_valid = 1'b0;
++  logic         waiting_released = 1'b0;
 +  request_t     waiting_request;
-+  int unsigned  waiting_id;
++  int unsigned  waiting_id = 0;
 +  request_t     deferred_requests[$];
 +  int unsigned  deferred_ids[$];
 +  int           deferred_per_set [SETS];
-+  logic [31:0]  evicted_now_line;
-+  int unsigned  evicted_now_cycle;
-+  int unsigned  store_misses_seen;
-+  int unsigned  last_store_miss_cycle;
-+  bit           store_fetch;
-+  int           fetch_latency;
++  logic [31:0]  evicted_now_line = '0;
++  int unsigned  evicted_now_cycle = 0;
++  int unsigned  store_misses_seen = 0;
++  int unsigned  last_store_miss_cycle = 0;
++  bit           store_fetch = 1'b0;
++  int           fetch_latency = 0;
 +
 +  // A store whose order against a fill is free stays undecided until the bank shows the order. An
 +  // eviction or the store's response puts the store first, and the fill's last beat puts the fill first.
-+  logic         free_order;
-+  logic         file_evictions_off;
-+  logic         free_store_valid;
++  logic         free_order = 1'b0;
++  logic         file_evictions_off = 1'b0;
++  logic         free_store_valid = 1'b0;
 +  request_t     free_store_request;
-+  int unsigned  free_store_id;
-+  logic         free_fill_pending;
++  int unsigned  free_store_id = 0;
++  logic         free_fill_pending = 1'b0;
 +
    function automatic void count_event(int index);
      if (model_count_enable)
