@@ -74,15 +74,30 @@ them. The one failure is a function failure, not a layout one::
          before the store that waits ahead of it
 
 The final netlist fails the same four runs. The gate-level runs start every flop at
-random or at all ones, where the bench on the RTL starts at zero. The same four runs fail on
-the final drop's RTL when Verilator starts the flops at random or at ones, and pass when it
-starts them at zero, so the fault is in the RTL of the store-miss merging: a register that
-reset leaves alone, or leaves inconsistent, decides something after reset. The base
-revision passes these runs. A reset of ``fill_record`` (the held-line record of the open
-fill) alone did not cure it. The fault is not found yet, so ``signoff/pending`` lists
-``gatesim`` of the final drop, under which the same results read ``SIGNOFF OPEN``. That
-reading was not confirmed by a second run. Every fix in the RTL patch reruns the final
-drop's flow from synthesis.
+random or at all ones, where the bench on the RTL starts at zero, and the same four runs
+fail on the final drop's RTL when Verilator starts its variables at random or at ones.
+
+The fault was in the bench, not in the RTL. Giving a synchronous reset to every register
+of the ``clk`` domain that had none, and zeroing the macro contents, changed no failure by
+even a cycle. Verilator's random start also covers the bench's own variables, and 16 of
+the state variables that ``eco/final/bench.patch`` adds (the final-drop flag, the waiting
+and free-order store state, the eviction and store-miss bookkeeping) had no start value.
+With a start value at their declarations, the four runs pass on the RTL with the random
+and all-ones starts that had failed. The base revision's bench passes the same
+random-start runs in its own sign-off. The RTL and the layout did not change.
+
+Closing sign-off run
+--------------------
+
+With the bench patch fixed (commit 5c3a670) and the pending list empty, ``make
+signoff-final SIGNOFF_ARGS=--record`` wrote the views again and signed off the same
+layout::
+
+    PASS  gatesim      18 of 18 items passed, 1013 s
+    SIGNOFF PASS makalu_l1d_final: 30 passed; not applicable: antenna, levels, faults, record
+    PASS: scan shift through all 16 chains
+    PASS: no control output unknown over 600 cycles after reset
+    SLVT share 3.54% (limit 32%)
 
 The own checks passed on the final drop (16 chains shifted, no control output unknown
 after reset, SLVT share).
