@@ -67,6 +67,7 @@ Records:
 * ``grt-6.rst``: the global route of cts-5 again, without buffer removal in the setup repair
 * ``signoff-4.rst``: the full rebuild with the new grid, the slew swap in the ECO stage,
   and the run that signed off the base revision
+* ``release-1.0.rst``: ``signoff run --release`` on both revisions
 * ``signoff-f1.rst``: the final drop routed, its ECO by threshold swaps, its sign-off
   run with the random-start gate-level failures, and the DEF comparison of the two revisions
 * ``ir-copies.rst``: where the drop at the tag macros lies, and three supply grids tried on

@@ -40,7 +40,7 @@ a09cc7b, flow of a11e9c6, views and records of 008036b), the final drop in run s
 | Slew | Liberty's and the SDC's limit (320 ps) | met, after one threshold swap in the ECO stage | met | signoff-4, signoff-f1 |
 | Routing | no router marker | none; the router converged in 8 passes | none; 8 passes | signoff-4, signoff-f1 |
 | DRC, LVS | no class of error beyond a stock block's; every pin on its net | clean (DRC on the deck's 59 sampled windows) | clean | signoff-4, signoff-f1 |
-| Bench | every run passes | 9 of 9 runs pass on the RTL and both netlists | 9 of 9 on the RTL; gate-level runs fail from a random start (see Status) | signoff-4, signoff-f1 |
+| Bench | every run passes | 9 of 9 runs pass on the RTL and both netlists | 9 of 9 runs pass on the RTL and both netlists | signoff-4, signoff-f1 |
 | Coverage | 90% of lines and branches | 99.75% of lines, 99.48% of branches | 99.80% of lines, 99.57% of branches | signoff-4, signoff-f1 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | signoff-4, signoff-f1 |
 
@@ -52,7 +52,7 @@ requirements' 4 mW or 0.6 mW added, so each tag macro counts 3.33 mW in the IR a
 so every timing figure that involves a macro is an estimate.
 
 The final drop was routed and signed off in run signoff-f1 (same flow, RTL a09cc7b with
-`eco/final/rtl.patch`). Its layout passes every check: setup +3.4 ps at SS, hold +5.6 ps
+`eco/final/rtl.patch`, bench fixed in 5c3a670). It passes every check: setup +3.4 ps at SS, hold +5.6 ps
 at FF, port flops within 40.1 ps of the `clk` mean, IR drop 2.27% and 1.07%, no router
 marker, DRC and LVS clean, and the pins, pin order and outline equal to the base
 revision's. Its bench passes 9 of 9 runs with every directed case of review rows R18 to
@@ -64,8 +64,8 @@ DEFs equal in outline, macro placement and all 53,516 supply shapes
 ## Status
 
 **The base revision is signed off.** `make signoff-base SIGNOFF_ARGS=--record` gave
-`SIGNOFF PASS makalu_l1d: 29 passed` in run signoff-4, with `signoff/pending` empty of base
-rows and the scan shift, four-state and SLVT checks passing (commit 008036b, and again
+`SIGNOFF PASS makalu_l1d: 29 passed` in run signoff-4, with `signoff/pending` empty
+and the scan shift, four-state and SLVT checks passing (commit 008036b, and again
 with the flow of 0b6e9b3, which changed nothing on the base). The classes that signoff-3
 left open are closed at their causes:
 
@@ -78,13 +78,19 @@ left open are closed at their causes:
   the ECO stage swaps the driver of any net with a pin over the limit to its SL twin, which
   cleared the one pin that extraction showed (325.5 ps).
 
-**The final drop is not signed off.** Its sign-off run fails one check, `gatesim`: four
-bench runs fail on both netlists when the flops start at all ones or at random, and the
-same runs fail on the RTL under Verilator with such a start. A register of the
-store-miss merging leaves reset with a value that matters. The fault is not found yet,
-and `signoff/pending` lists it (run signoff-f1). Its fix changes the RTL patch, so the
-final drop's flow then reruns from synthesis (about four hours to sign-off at 8 threads).
-Release 1.0 waits for it.
+**The final drop is signed off.** `make signoff-final SIGNOFF_ARGS=--record` gave
+`SIGNOFF PASS makalu_l1d_final: 30 passed` in run signoff-f1 (commit 5c3a670), with the
+frozen pins, pin order and outline equal to the base revision's and the own checks
+passing. Its first sign-off run had failed four random-start gate-level runs. The cause was
+16 state variables of the final drop's bench patch without a start value, which the random
+start also covers. The RTL and the layout did not change.
+
+Both revisions signed off, in two `make signoff-base` and `make signoff-final` runs on
+the same flow (0b6e9b3), with `signoff/pending` empty.
+
+**Release 1.0 is commit 5c3a670.** `signoff run --release` gave `SIGNOFF PASS` on both
+configurations there (`makalu_l1d`: 30 passed, `makalu_l1d_final`: 31 passed), with every
+main figure within its recorded value ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 RTL freeze is declared at commit a09cc7b, the last change to `rtl/`. From here an RTL
 change needs a reason from a report, a review or a failing test, stated in its commit and
@@ -101,9 +107,9 @@ Other open items:
 - Sign-off charges each tag macro 3.33 mW and each data macro 6.77 mW, the Liberty's clock
   power and leakage with the requirements' 0.6 mW and 4 mW added, so the IR figures are
   pessimistic against the requirements' power.
-- The four-state check (Icarus, no control output unknown after reset) passed on the final
-  drop, where the random-start gate-level runs fail, so it does not catch this kind of
-  reset fault.
+- The final drop's bench relied on zero-started variables until its first sign-off run
+  found it. The function checks on the RTL start at zero, so only the gate-level runs of
+  `signoff` show such a fault.
 - Three mutants survive in both revisions which, by our reasoning, cannot change an output:
   the reset value of one pseudo-LRU bit (every way is touched by its fill or its opening
   store before a victim is chosen), the return queue's full guard (return slots are
@@ -131,7 +137,7 @@ Other open items:
   no bound: the plan states no throughput for a store stream.
 - The LEF and Liberty views of both revisions are committed under `views/`, written by
   `make views` and `make views-final`, and sign-off holds them equal to the rebuilt ones
-  (`[[rebuilt]]`). The final drop's views will change with its RTL fix.
+  (`[[rebuilt]]`).
 
 ## Building and testing
 
