@@ -85,7 +85,7 @@ passing. Its first sign-off run had failed four random-start gate-level runs. Th
 16 state variables of the final drop's bench patch without a start value, which the random
 start also covers. The RTL and the layout did not change.
 
-Both revisions signed off, in two `make signoff-base` and `make signoff-final` runs on
+Both revisions are signed off, by `make signoff-base` and `make signoff-final` runs on
 the same flow (0b6e9b3), with `signoff/pending` empty.
 
 **Release 1.0 is commit 5c3a670.** `signoff run --release` gave `SIGNOFF PASS` on both
