@@ -9,7 +9,11 @@ from a review of the plan's short final-drop section, from the requirements and 
 alone. A second review of the detailed final-drop plan, from the requirements and the
 plan alone, worked concrete cases through it and gave R23 to R32. The Murphi models of
 the final drop then found R33 and R34, and R35 was found by working a case by hand that
-needs more held ways in a set than the models have. Each review pass also recomputed the
+needs more held ways in a set than the models have. R36 to R39 come from a review of the
+plan's section on the store-miss merging disable (ECO 1), and R40 to R50 from a second
+review of the changed interface document, plan and integration notes, from the
+requirements and the documents alone, which worked cases through the switch, the resets,
+a stale fill, S copies and stores with no byte enabled. Each review pass also recomputed the
 plan's budgets. The table keeps every fault shown with a failing case.
 The plan, the interface document and the integration notes carry the fixes, and the
 tests are bench runs (``+test=``) and the directed cases that the bench announces with
@@ -325,6 +329,126 @@ tests are bench runs (``+test=``) and the directed cases that the bench announce
        the merge of the store that evicted its line. The exemption is kept, since
        dropping it costs a round trip for every store miss that races a load miss.
      - ``directed``: ``stale_fill_before_store_to_its_line``
+   * - R36
+     - ECO 1, plan section: a store accepted after the write of ``CTRL[3]`` is decided with
+       the old value, because the released enables reach the scheduler only between
+       requests with no fill open. With replay on, a fill is granted, software clears the
+       bit between its beats, and a store to absent line B of that set, waiting behind the
+       fill, is decided after beat 1 with the old value. It gets ``st_miss`` = 1, writes
+       nothing, and the core no longer replays.
+     - serious
+     - The ``clk`` copy of the bit follows ``CTRL[3]`` in every cycle, swaps and fills
+       included, and is held only from a store's pick or take of a way to its merge.
+     - ``directed``: ``merge_switch_in_fill_gap``, ``merge_switch_store_waits_for_fill``;
+       pipeline model ``pipeline_eco1``
+   * - R37
+     - ECO 1, plan section: as an enable with reset 1, the bit would turn merging off
+       under released software that writes 0x3 and then 0x7 to freeze the counters, and
+       every later store miss of a merging core would be lost.
+     - serious
+     - Bit 3 is a disable with reset 0, so ``CTRL`` still resets to 0x7. The enables in
+       bits [2:0] still change no outcome.
+     - ``directed``: ``merge_counter_freeze``
+   * - R38
+     - ECO 1, plan section: the incremental route that the ECO needs reworked the whole
+       bank twice (the timing ECO's fallback in runs signoff-3 and signoff-f1), and this
+       ECO touches more nets, clock leaves and scan among them.
+     - serious
+     - The cause is read from those runs before the ECO run. If none is found, the
+       ECO-placed database is routed again in full with placement frozen.
+     - the ECO's run record; ``frozen`` in the ECO revision's sign-off
+   * - R39
+     - ECO 1, plan section: the released register block keeps only ``axi_wdata[2:0]``, and
+       the pin of bit 3 reaches no cell, so with W taken before AW the new bit could only
+       load from the pin in the write cycle, which then carries another transfer.
+     - moderate
+     - A fourth write data holding flop (scan, chain 15) and the pin's net, with an input
+       buffer. ``axi_wdata[3]`` leaves the list of unread inputs.
+     - ``directed``: ``merge_disable_data_before_address``; ``equiv`` against the
+       resynthesized RTL
+   * - R40
+     - ECO 1, second review: the integration notes released the L2 from the final drop's
+       rules once ``STATUS[1]`` reads 0, but a fetch with ownership owed for a late store
+       response can still be issued after that. If the line is evicted before its fill is
+       offered, an L2 without the rule places the old bytes and the store is lost.
+     - serious
+     - The L2 keeps the final drop's rules until ``STATUS[1]`` reads 0 and the core has
+       completed every fetch with ownership owed for a response taken with merging on.
+     - integration notes; messages model ``messages_eco1``
+   * - R41
+     - ECO 1, second review: the interface promised that a store to a held line with
+       merging off touches the way, while the gating removes the held way from the merge
+       that carries the touch. A later fill in that set then evicts another way than the
+       interface says.
+     - moderate
+     - A store refused with merging off touches nothing, as a miss in the base revision.
+     - ``directed``: ``merge_off_touch``
+   * - R42
+     - ECO 1, second review: nothing said what happens to work the core owes under the old
+       setting. A fetch with ownership dropped at a switch to replay leaves a held line that
+       never closes, and four of them hang the bank once merging is on again. A replay
+       dropped at a switch back loses the store.
+     - moderate
+     - Each response keeps the handling under which the core took it, whatever the later
+       setting.
+     - messages model ``messages_eco1``; integration notes
+   * - R43
+     - ECO 1, second review: ``CTRL[3]`` resets to 0, so a system whose L2 lacks the rule
+       merges from power-up and after every ``reg_rst_n``, and a store before software sets
+       the bit can be lost by the late-response case of R40.
+     - moderate
+     - In such a system the core comes out of reset in replay mode, which is safe while the
+       bank merges, and software sets the bit by the switch sequence before any other mode.
+     - integration notes; ``reset_reg`` run with the bit at 1
+   * - R44
+     - ECO 1, second review: the ECO had no verification plan, though the requirements ask
+       for the resets in mid-traffic and for the replay rules to be model-checked.
+     - moderate
+     - The plan lists the ECO's runs, cases and models.
+     - the plan's ECO section, "Tests"
+   * - R45
+     - ECO 1, second review: the interface and the integration notes named different L2
+       rules as the one that the bit relaxes.
+     - minor
+     - Both name the rule that a fill offered after an eviction of its line carries the
+       evicted bytes.
+     - documents
+   * - R46
+     - ECO 1, second review: the switch sequence waited for every store to be answered,
+       while a response that the core has not taken yet can still be handled under the new
+       setting and lost.
+     - minor
+     - The sequence waits until the core has taken the response of every accepted store.
+     - integration notes
+   * - R47
+     - ECO 1, second review: after ``reg_rst_n`` the documents did not say which stores are
+       decided with 0.
+     - minor
+     - Every store accepted in or after the ``clk`` cycle that begins at the ``reg_clk``
+       edge that first samples ``reg_rst_n`` low is decided with 0, and an earlier one that
+       is still undecided with either value.
+     - ``reset_reg`` run with the bit at 1
+   * - R48
+     - ECO 1, second review: the documents did not say which of the final drop's meeting
+       rules hold with the bit at 1.
+     - minor
+     - The interface lists the items that hold and says that the base revision's items take
+       the place of the others.
+     - random run with the bit at 1
+   * - R49
+     - ECO 1, second review: released software is not bound to write 0 to bit 3, so a
+       driver that writes 0xF turns merging off under a merging core.
+     - minor
+     - A ported driver writes 0 to bits [31:4] and the intended value to bit 3, or writes
+       back what it read.
+     - interface, "Register changes"
+   * - R50
+     - ECO 1, second review (inherited from the final drop): ``STORES`` equals
+       ``STORE_HITS`` plus ``STORE_MISSES`` only if ``CTRL[2]`` did not change while a store
+       was outstanding.
+     - minor
+     - The interface states the condition.
+     - ``directed``: ``merge_counter_freeze`` (quiet reads)
 
 The passes also found these items sound: the five-cycle latency on both load paths once
 R2 was fixed, the single-port order of write-back and refill, the macro orientations
@@ -338,4 +462,7 @@ line. The second final-drop review found these sound: the held bytes under an I-
 way through every swap and write-back, the write-back of the I tag before the buffer
 leaves a set, the five-cycle loads, the snapshot order, the full-set sequence, the fill
 rules ahead of the in-place rules, the absence of a deadlock on the fill and eviction
-links, the resets, the register changes and the area arithmetic.
+links, the resets, the register changes and the area arithmetic. The ECO 1 reviews found
+these sound: the timing of the new bit from the write to the ``clk`` copy, the hold of
+the copy, the rest of the gating, the counters, both resets alone, the ``ID`` change and
+the replay rules of a core against the L2 with the bit at 1.

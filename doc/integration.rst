@@ -7,6 +7,8 @@ and 32 times on the chip. It routes on M1 to M7 only, so the chip's M8 and M9 ru
 it. The base revision and the final drop have the same outline, pins and macro
 placement. The final drop changes what the core and the L2 must do around a store miss,
 which "Final RTL drop" below gives, and everything else in these notes holds for both.
+The ECO 1 revision adds one control bit to the final drop, which "Store-miss merging
+disable (ECO 1)" below describes.
 
 Placement and pins
 ==================
@@ -91,6 +93,51 @@ evicted bytes.
 A fill of a held line in S is dropped and the line stays held. A fill in E or M writes
 only the bytes that no store wrote, and the line ends in M whatever the fill's state.
 This is the fill-merge rule on which the final drop depends.
+
+Store-miss merging disable (ECO 1)
+==================================
+
+The ECO 1 revision is the final drop with ``CTRL[3]``, which turns store-miss merging off.
+With the bit at 0 (its reset value) the core and the L2 keep the final drop's rules above.
+With the bit at 1 the bank answers stores as the base revision does. A store that does
+not hit a line in E or M gets ``st_miss`` = 1 and changes nothing, and the core fetches the
+line and replays the store. New stores then no longer need the L2 to give the evicted bytes
+to a later fill of the line, which is the final drop's last rule above.
+
+The L2 must still keep the final drop's rules for what merging left behind. It keeps them
+until ``STATUS[1]`` reads 0, so that no held line is open, and the core has completed every
+fetch with ownership that it owes for a store response taken while merging was on. The core
+reports the second condition to software, or software waits for it.
+
+The core's handling of ``st_miss`` = 1 must match the bank's setting, and a response does
+not say which setting decided it. Software therefore changes the setting in this order:
+
+1. Stop the core from issuing stores and wait until the core has taken the response of
+   every store that the bank accepted.
+2. Write ``CTRL[3]`` and wait for the write response.
+3. Switch the core to replay (bit 1) or to fetch with ownership (bit 0).
+4. Let the core issue stores again.
+
+A store accepted in or after the cycle in which ``axi_bvalid`` rises is decided with the
+new value, so the core may offer its next store in that cycle if its own handling has
+been switched by then. Each response keeps the handling under which the core took it. A
+fetch with ownership owed for a response taken with merging on is still issued after a
+switch to replay, or the held line never closes, and a replay owed for a response taken
+with merging off is still made after a switch back, or the store is lost. Turning merging
+off with held lines open is allowed, and turning it on again needs no wait for them either.
+
+``CTRL[3]`` resets to 0, so after power-up and after ``reg_rst_n`` the bank merges. In a system
+whose L2 does not keep the last rule above, the core comes out of reset in replay mode and
+software writes ``CTRL[3]`` = 1 by the sequence above before the core issues stores in any
+other mode. A core in replay mode is safe while the bank merges: it replays stores that the
+bank has already performed, and it never asks the L2 for a line that the bank holds in M,
+because a miss accepted before the last beat of a fill of its line is replayed without a
+new fetch.
+
+``reg_rst_n`` alone returns ``CTRL[3]`` to 0. A core left in replay mode then replays stores
+that the bank has already performed, which loses no store, but software must write the bit
+again or switch the core before it relies on either setting. ``rst_n`` alone leaves the bit
+as it was.
 
 Clocks and resets
 =================

@@ -629,7 +629,7 @@ Register changes
 The registers of the final drop differ from the table in "Registers" only in these rows.
 ``STORE_MISSES`` follows the rules of the other counters, so a read under the quiet
 condition of "Register accesses" gives ``STORES`` equal to ``STORE_HITS`` plus
-``STORE_MISSES``. ``STATUS[1]`` is read over the same path as the counters and is exact
+``STORE_MISSES``, provided that ``CTRL[2]`` did not change while a store was outstanding. ``STATUS[1]`` is read over the same path as the counters and is exact
 under the same condition.
 
 ========  =================  ======  ==============  =========================================
@@ -649,3 +649,111 @@ Resets with held lines
 room, without a response, in addition to what the table in "Resets" lists. A fill of
 such a line that arrives later is placed as an ordinary line in ``fill_state``.
 ``reg_rst_n`` alone leaves the held lines and every store as they are.
+
+Store-miss merging disable (ECO 1)
+==================================
+
+The ECO 1 revision is the final drop with one more control bit. ``CTRL[3]`` turns store-miss
+merging off, so that the bank answers stores as the base revision does. It is meant for a
+system whose L2 does not keep the last rule under "Core and L2" (a fill offered after an
+eviction of its line carries the evicted bytes). With ``CTRL[3]`` = 0, which is its reset
+value, the ECO 1 revision behaves exactly as the final drop. Ports, pins, widths, budgets
+and every other register are those of the final drop.
+
+Register changes
+----------------
+
+========  =================  ======  ==============  =========================================
+Offset    Name               Access  Reset           Contents
+========  =================  ======  ==============  =========================================
+0x000     ``ID``             RO      0x4D4C0304      0x4D4C0300 + ``WAYS`` (0x4D4C0303 for 3)
+0x004     ``CTRL``           RW      0x00000007      [0] write grouping enable, [1] load bypass
+                                                     enable, [2] counter enable, [3] store-miss
+                                                     merging disable, others 0
+========  =================  ======  ==============  =========================================
+
+``axi_wstrb[0]`` enables bit 3 with the other three. The final drop reads bits [31:3] of
+``CTRL`` as 0, but it does not restrict what is written to them, so a driver ported to the
+ECO 1 revision must write 0 to bits [31:4] and the intended value to bit 3, or write back
+what it read. A driver that freezes the counters by writing 0x3 and then 0x7 keeps
+merging on. The enables in bits [2:0] still change only counters and timing, while bit 3
+changes outcomes.
+
+Stores with merging off
+-----------------------
+
+With merging off, every store that does not hit a line in E or M is answered as in the base
+revision. It gets ``st_miss`` = 1, changes nothing and touches nothing, and the core fetches
+the line and replays the store. This covers a store to a line that is absent, in S or held,
+with any byte enables. No line becomes held and no store waits for room.
+
+==========================  =======================================  ==========================================
+Line state                  Load                                     Store with ``CTRL[3]`` = 1
+==========================  =======================================  ==========================================
+not present                 ``ld_miss`` = 1                          nothing changes, ``st_miss`` = 1
+S                           hit, data returned                       nothing changes, the S copy stays,
+                                                                     ``st_miss`` = 1
+held                        hit if all 16 bytes of the chunk were    nothing changes, ``st_miss`` = 1
+                            written while held, else ``ld_miss``
+E                           hit, data returned                       hit, E becomes M if some byte changed
+M                           hit, data returned                       hit, stays M
+==========================  =======================================  ==========================================
+
+Held lines that are open when merging is turned off keep their bytes. Loads of them, their
+fills and the fill rules work as in the final drop, so each closes with its own fill in E
+or M and no byte that a store was told it wrote is lost. Every store with ``st_miss`` = 1
+counts in ``STORE_MISSES``, in both settings.
+
+A store answered this way has the base revision's timing. Uncontended to the buffered set,
+``st_valid`` first rises in cycle 2, also for a line in S or held.
+
+Of the items under "Where requests meet in the final drop", these hold with merging off as
+well: "Load and the fill of a held line", "Eviction and a fill of one line", and "Stale fill
+and a store to its line" for a store that made its line held before the switch. The others
+speak of stores that are performed on a miss, and with merging off the base revision's
+items under "Where requests meet" take their place. A load returns the bytes of every older
+store that completed without ``st_miss``, and of every older store performed with merging on.
+
+When a new value takes effect
+-----------------------------
+
+The bank keeps a copy of ``CTRL[3]`` on ``clk`` and decides every store with that copy. The
+copy follows ``CTRL[3]`` in every cycle, during swaps, fills and tag initialization too.
+It is held only while one store is between its decision to make its line held and its
+merge into that line, so that store is performed with the value that it was decided
+under. Every store accepted in or after the cycle in which ``axi_bvalid`` rises for the
+write of ``CTRL`` is decided with the new value.
+
+A store accepted before that cycle can be decided with either value. These cases follow
+from that rule:
+
+* A store answered before ``axi_bvalid`` rises was decided with the old value.
+* A store that has begun to make its line held when merging is turned off is still
+  performed, and answered with ``st_miss`` = 1. A core that has already switched to replay
+  performs it a second time.
+* A store waiting for room when merging is turned off is decided again with the new
+  value, and is then answered with ``st_miss`` = 1 without a change.
+* A store waiting behind a fill when the value changes is decided after the fill with
+  the new value.
+
+The core cannot tell from a response which value a store was decided with. Software
+therefore writes ``CTRL[3]`` only while no store is outstanding, that is, after the core has
+taken the response of every store that the bank accepted, and switches the core's own
+handling of ``st_miss`` = 1 (replay, or fetch with ownership) at the same time. Each
+response keeps the handling under which the core took it: a fetch with ownership or a
+replay that is owed for a response taken before the switch is still made after it. The
+integration notes give the sequence.
+
+Resets
+------
+
+``reg_rst_n`` alone returns ``CTRL[3]`` to 0. Every store accepted in or after the ``clk`` cycle
+that begins at the ``reg_clk`` edge that first samples ``reg_rst_n`` low is decided with 0,
+and an earlier store that has not been decided may be decided with either value. A core
+still in replay mode then replays stores that the bank has already performed, so such a
+store is performed twice and none is lost. Software must write ``CTRL[3]`` again, or switch
+the core, after such a reset.
+
+``rst_n`` alone leaves ``CTRL[3]`` as it was. The bank's copy follows it during tag
+initialization, so the first store after the reset is decided with the value in
+``CTRL``.

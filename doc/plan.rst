@@ -1117,6 +1117,119 @@ the floorplan check on the fixed outline. R32 is also covered by the timing of t
 drop's first placement at the slow corner. The workload run is unchanged. Its stores hit
 lines in E or M or held lines, so it still accepts one request a cycle.
 
+Store-miss merging disable (ECO 1)
+==================================
+
+Store-miss merging depends on the L2's side of the fill-merge rule (the last rule under
+"Core and L2" in the interface document), which the L2 still has to approve. The ECO 1
+revision adds ``CTRL[3]``, which turns merging off so that one silicon run can work either
+way. It is made as a functional ECO on the final drop's routed database, and the base and
+final revisions stay as released. The interface document gives the behaviour in
+"Store-miss merging disable (ECO 1)".
+
+Decision gating
+---------------
+
+With merging off, the scheduler answers every store that does not hit a line in E or M at
+once, with ``st_miss`` = 1, no write and no touch. Two terms of the final drop's P1 decision
+change while the copy of the bit, ``merge_off``, is 1. The store's compare with the held-line
+records is masked, so a store never finds its held line, and the answer is forced::
+
+    request_unmerged = merge_off & request_write
+    request_match[i] = held_open[i] & ~request_unmerged & tag_equal[i] & set_equal[i]
+    store_answer     = store_hit | request_held | ~request_enables | merge_off
+
+With no record match, ``request_held`` and ``request_held_way`` are 0 for the store, so
+``store_merge`` sets no valid bit and ``merge_way`` selects only a way that the store hits in E
+or M. The pseudo-LRU touch goes with ``merge_way``, so a store that does not hit touches
+nothing, as in the base revision. A store that is answered never opens a held line, so the
+full-set pick and the wait for room drop out without further gating. Loads keep their
+record compare, and held lines keep serving loads and closing with their fills.
+
+Both terms were chosen so that the netlist change gates nets that the released netlist
+already has: the four record compares and the inverted answer. The compares lie on the P1
+path to the set buffer's byte clock-gate enables, which sets the final drop's worst setup
+slack, so each gets one gate (see "Netlist change").
+
+The bit is a disable and not an enable, so that ``CTRL`` still resets to 0x7 and software
+that writes 0 to bit 3 keeps merging on (R37).
+
+The copy on ``clk``
+-------------------
+
+``merge_off`` is a ``clk`` flop that loads ``CTRL[3]`` in every cycle except while a store is
+between its decision to make its line held and its merge. That window starts with the pick
+of a full-set victim or with the take of a free way, and ends in the cycle in which the
+store is answered. It covers the ``STORE_TAKE`` and ``STORE_EVICT_WAIT`` steps and the
+``opening`` flag::
+
+    merge_hold = store_pick | ~request_done & (store_take | opening)
+
+The flop loads whenever ``rst_n`` is low or ``merge_hold`` is 0. In the netlist the hold is
+the OR of the D inputs of the ``opening`` flop and of the one-hot state flop of
+``STORE_TAKE``, which carry exactly these terms with ``rst_n``. The hold only ever keeps a 0,
+because a store opens a held line only with merging on.
+
+The released enables are applied only between requests with no fill open, and a store
+waiting behind a fill could then be decided with the old value after software had seen
+the write response (R36). The copy therefore also follows the bit during swaps and fills.
+``reg_clk`` is ``clk`` divided by two with aligned edges, and the path from ``CTRL[3]`` to
+the copy is timed as a synchronous path, so one flop is enough. A store accepted in the
+cycle in which ``axi_bvalid`` rises reaches its decision in P1 one cycle later at the
+earliest, when the copy has already loaded the new value.
+
+Register block
+--------------
+
+The released register block keeps only ``axi_wdata[2:0]`` in its write data holding
+register, and the pin of bit 3 reaches no cell. The ECO adds a fourth holding flop for it
+(R39) and the ``CTRL[3]`` flop, which resets to 0 with ``reg_rst_n``. A read of ``CTRL``
+returns the bit in position 3, and ``ID`` reads 0x4D4C0300 + ``WAYS``. In the read path
+this is one more term on bit 3 of the read data register and a constant 1 on bit 8 for
+``ID``. In the released design both bits read 0 at those addresses, so each term is ORed
+into the D input of its read data flop::
+
+    axi_rdata[3].D = released D | axi_arvalid & axi_arready & (axi_araddr == 0x004) & merge_disable
+    axi_rdata[8].D = released D | axi_arvalid & axi_arready & (axi_araddr == 0x000)
+
+Netlist change
+--------------
+
+The change is small enough to be made by a script on the routed database, and no placed
+cell moves. It adds three flops (``CTRL[3]``, the holding flop and ``merge_off``), the
+address decode for ``ID`` and ``CTRL`` reads, the two read data terms, the hold of the copy
+and the gating of the P1 decision. The script finds the gated nets by function: it
+simulates the released netlist and a generic synthesis of the released RTL from the same
+random register states, and takes the nets whose values equal the named RTL signals. Each
+new flop is a scan flop in the chain of its clock, placed next to a neighbour in that
+chain. The threshold-swap timing ECO of the released flow follows. The ECO's run record
+gives the cells, the nets routed again and the timing before and after.
+
+Tests
+-----
+
+The ECO revision's bench adds these runs and cases to the final drop's, each checked
+against the interface document and the reference model.
+
+=========================================  ================================================
+Run or case                                Covers
+=========================================  ================================================
+random and workload with ``CTRL[3]`` = 1   every store outcome with merging off, a core
+                                           that replays
+switch in both directions in mid-traffic   held lines open across the switch, the write
+                                           between the two beats of a fill with a store
+                                           behind it (R36)
+counter freeze by 0x3 then 0x7             merging stays on (R37)
+W before AW                                the holding flop of bit 3 (R39)
+``reg_rst_n`` alone, ``rst_n`` alone        with the bit at 1 in mid-traffic, and an access
+                                           in the first cycle after each
+register map                               ``ID`` and ``CTRL[3]`` read back
+=========================================  ================================================
+
+The Murphi models ``messages_eco1`` and ``pipeline_eco1`` run the bank and the core in
+either setting with the switch, and the bit changing in any cycle while held lines are open
+and fills are in flight.
+
 Verification
 ============
 

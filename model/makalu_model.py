@@ -30,7 +30,7 @@ ID_VALUE = 0x4D4C0100 + WAYS
 CTRL_RESET = 0x7
 
 # final drop: store-miss merging into held lines
-REVISIONS = ("base", "final")
+REVISIONS = ("base", "final", "final_eco1")
 FINAL_COUNTERS = COUNTERS + ("store_misses",)
 FINAL_COUNTER_OFFSET = {name: 0x100 + 4 * index for index, name in enumerate(FINAL_COUNTERS)}
 FINAL_ID_VALUE = 0x4D4C0200 + WAYS
@@ -43,6 +43,11 @@ STORE_ZERO = "zero"
 STORE_OPEN = "open"
 STORE_OPEN_FULL = "open_full"
 STORE_WAIT = "wait"
+STORE_REFUSED = "refused"
+
+# ECO 1: CTRL[3] turns store-miss merging off
+ECO1_ID_VALUE = 0x4D4C0300 + WAYS
+CTRL_MERGE_DISABLE = 0x8
 
 
 def line_of(address):
@@ -103,15 +108,20 @@ class Bank:
         if revision not in REVISIONS:
             raise ValueError(f"unknown revision {revision}")
         self.ways = ways
-        self.final = revision == "final"
+        self.eco1 = revision == "final_eco1"
+        self.final = revision in ("final", "final_eco1")
         self.counter_names = FINAL_COUNTERS if self.final else COUNTERS
         self.counter_offset = FINAL_COUNTER_OFFSET if self.final else COUNTER_OFFSET
-        self.id_value = (FINAL_ID_VALUE if self.final else ID_VALUE) - WAYS + ways
+        id_value = ECO1_ID_VALUE if self.eco1 else FINAL_ID_VALUE if self.final else ID_VALUE
+        self.id_value = id_value - WAYS + ways
+        self.ctrl_mask = 0xF if self.eco1 else 0x7
         self.l2 = {}
         self.truth = {}
         self.group_enable = True
         self.bypass_enable = True
         self.count_enable = True
+        # kept by rst_n, like the enables, and cleared by reg_rst_n
+        self.merge_disable = False
         self.reset()
 
     # state of the clk domain after rst_n
@@ -407,6 +417,8 @@ class Bank:
                 self.count("silent_stores")
             return STORE_HIT, None
         record = self.record_of(line)
+        if self.merge_disable:
+            return self.refuse_store(record), None
         if record is not None:
             self.merge_held(record, chunk, enables, data)
             return STORE_HELD, None
@@ -433,6 +445,12 @@ class Bank:
         self.dirty = True
         self.merge_held(record, chunk, enables, data)
         return (STORE_OPEN_FULL if full else STORE_OPEN), eviction
+
+    def refuse_store(self, record):
+        # Merging off answers as the base revision does, and a miss touches nothing, a held
+        # line included.
+        self.count("store_misses")
+        return STORE_REFUSED
 
     def merge_held(self, record, chunk, enables, data):
         self.count("store_misses")

@@ -53,6 +53,8 @@ TIMING_AFTER_REQUEST = 2
 TIMING_IN_GAP = 3
 # a store answered only after the last beat of a fill of its line
 TIMING_AFTER_FILL = 4
+# ECO 1 bench: offered in the gap of a fill to its own set, and decided after that fill
+TIMING_IN_GAP_OF_SET = 5
 
 # FREE_ORDER: stores decided by the order that the bank shows against a fill, and evictions
 # checked by the bench's model alone
@@ -68,6 +70,8 @@ READ_BENCH = 8
 # register write flags
 WRITE_ADDRESS_FIRST = 1
 WRITE_DATA_FIRST = 2
+# ECO 1 bench: the inverse of the data on axi_wdata while axi_wvalid is low
+WRITE_OTHER_DATA = 4
 
 # backpressure mask of READY
 HOLD_LOAD = 1
@@ -219,7 +223,9 @@ class Script:
         self.fill_open = False
 
     @staticmethod
-    def timing(after_beat0=None, after_request=None, in_gap=False, after_fill=False):
+    def timing(after_beat0=None, after_request=None, in_gap=False, after_fill=False, in_gap_of_set=False):
+        if in_gap_of_set:
+            return TIMING_IN_GAP_OF_SET
         if after_fill:
             return TIMING_AFTER_FILL
         if after_beat0 is not None:
@@ -454,6 +460,22 @@ class Script:
         self.bank.group_enable = True
         self.bank.bypass_enable = True
         self.bank.count_enable = True
+        self.bank.merge_disable = False
+
+    # ECO 1: a store that waits behind a fill is decided when the fill ends
+
+    def store_undecided(self, line, chunk, enables=0xFFFF, data=None, **timing):
+        self.unsettle()
+        address = self.address(line, chunk)
+        if data is None:
+            data = self.changed_bytes(line, chunk, enables)
+        index = len(self.lines)
+        self.lines.append(None)
+        return index, ("store", line, chunk, address, enables, data, self.timing(**timing))
+
+    def decide_undecided(self, pending):
+        index, request = pending
+        return self.decide_store(index, request)
 
     # registers
 
@@ -465,6 +487,8 @@ class Script:
             self.bank.group_enable = bool(data & 1)
             self.bank.bypass_enable = bool(data & 2)
             self.bank.count_enable = bool(data & 4)
+            if self.bank.eco1:
+                self.bank.merge_disable = bool(data & model.CTRL_MERGE_DISABLE)
 
     def axi_read(self, offset, data, mask=0xFFFFFFFF, response=RESP_OKAY, rready_delay=0):
         self.emit(AXI_READ, f"read {offset:03x}", arg=(rready_delay & 0xFF) << 8, address=offset,
@@ -1123,8 +1147,9 @@ DIRECTED = (
 
 def register_map(script):
     script.case("register_map")
+    ctrl_mask = script.bank.ctrl_mask
     script.axi_read(model.REGISTER_ID, script.bank.id_value)
-    script.axi_read(model.REGISTER_CTRL, model.CTRL_RESET, mask=0x7)
+    script.axi_read(model.REGISTER_CTRL, model.CTRL_RESET, mask=ctrl_mask)
     status_mask = 0x3 if script.final else 0x1
     script.axi_read(model.REGISTER_STATUS, 1, mask=status_mask)
     mapped = set(script.bank.counter_offset.values())
@@ -1144,23 +1169,25 @@ def register_map(script):
         script.axi_write(offset, 0xFFFFFFFF, response=RESP_SLVERR)
     script.axi_read(model.REGISTER_ID, script.bank.id_value)
     script.axi_read(model.REGISTER_STATUS, 1, mask=0x1)
-    script.axi_read(model.REGISTER_CTRL, 0x1, mask=0x7)
+    script.axi_read(model.REGISTER_CTRL, 0x1, mask=ctrl_mask)
     script.axi_read(0x100, 0)
 
     # CTRL strobes and channel order
     script.axi_write(model.REGISTER_CTRL, 0x3, strobes=0x1)
-    script.axi_read(model.REGISTER_CTRL, 0x3, mask=0x7)
+    script.axi_read(model.REGISTER_CTRL, 0x3, mask=ctrl_mask)
     script.axi_write(model.REGISTER_CTRL, 0x4, strobes=0x0)
-    script.axi_read(model.REGISTER_CTRL, 0x3, mask=0x7)
+    script.axi_read(model.REGISTER_CTRL, 0x3, mask=ctrl_mask)
     script.axi_write(model.REGISTER_CTRL, 0x7, strobes=0xE)
-    script.axi_read(model.REGISTER_CTRL, 0x3, mask=0x7)
+    script.axi_read(model.REGISTER_CTRL, 0x3, mask=ctrl_mask)
     script.axi_write(model.REGISTER_CTRL, 0x5, order=WRITE_ADDRESS_FIRST, skew=2)
-    script.axi_read(model.REGISTER_CTRL, 0x5, mask=0x7, rready_delay=3)
+    script.axi_read(model.REGISTER_CTRL, 0x5, mask=ctrl_mask, rready_delay=3)
     script.axi_write(model.REGISTER_CTRL, 0x6, order=WRITE_DATA_FIRST, skew=3, bready_delay=4)
-    script.axi_read(model.REGISTER_CTRL, 0x6, mask=0x7)
+    script.axi_read(model.REGISTER_CTRL, 0x6, mask=ctrl_mask)
     script.axi_write(model.REGISTER_CTRL, 0x7, order=WRITE_ADDRESS_FIRST, skew=1, bready_delay=2)
-    script.axi_read(model.REGISTER_CTRL, 0x7, mask=0x7, rready_delay=1)
+    script.axi_read(model.REGISTER_CTRL, 0x7, mask=ctrl_mask, rready_delay=1)
     script.axi_sync()
+    if script.bank.eco1:
+        merge_disable_register(script)
 
 
 def register_counters(script):
@@ -2182,9 +2209,535 @@ def register_counters_final(script):
     script.check_counters()
 
 
+# ECO 1: store-miss merging disable
+
+
+def set_merge(script, disabled, settle=True):
+    script.axi_write(model.REGISTER_CTRL, 0x7 | (model.CTRL_MERGE_DISABLE if disabled else 0))
+    script.axi_sync()
+    if settle:
+        script.quiet(16)
+
+
+def read_status(script, value):
+    script.axi_read(model.REGISTER_STATUS, value, mask=0x3)
+    script.axi_sync()
+
+
+def merge_off_absent_line(script):
+    script.case("merge_off_absent_line")
+    set_index = 5
+    resident = script.new_line(set_index)
+    script.fill(resident, EXCLUSIVE)
+    set_merge(script, True)
+
+    # nothing is written and nothing becomes held, so a load right behind misses
+    line = script.new_line(set_index)
+    data = script.changed_bytes(line, 0, 0xFFFF)
+    assert not script.store(line, 0, enables=0xFFFF, data=data)
+    script.load(line, 0)
+    script.store(resident, 1)
+    partial = script.changed_bytes(line, 2, 0x00F0)
+    assert not script.store(line, 2, enables=0x00F0, data=partial)
+    script.load(line, 2)
+    script.quiet()
+    assert not script.bank.records
+    read_status(script, 0x1)
+
+    # the same behind a swap to another set
+    other = script.new_line(6)
+    other_data = script.changed_bytes(other, 1, 0xFFFF)
+    assert not script.store(other, 1, enables=0xFFFF, data=other_data)
+    script.load(other, 1)
+    script.quiet()
+
+    # a full set picks no victim for a refused store
+    full = fill_set(script, 7, (MODIFIED,) * 4)
+    script.quiet()
+    assert not script.store(script.new_line(7), 3, enables=0xFFFF)
+    load_every_chunk(script, *full)
+    script.quiet()
+
+    # the fetch brings the L2's bytes, and the replayed stores hit
+    script.fill(line, EXCLUSIVE)
+    script.fill(other, EXCLUSIVE)
+    load_every_chunk(script, line, other)
+    script.quiet()
+    assert script.store(line, 0, enables=0xFFFF, data=data)
+    assert script.store(line, 2, enables=0x00F0, data=partial)
+    assert script.store(other, 1, enables=0xFFFF, data=other_data)
+    load_every_chunk(script, line, other)
+    script.quiet()
+    push_out(script, line, EXCLUSIVE, modified=True)
+    set_merge(script, False)
+    script.check_counters()
+
+
+def merge_off_shared_line(script):
+    script.case("merge_off_shared_line")
+    set_index = 17
+    shared = script.new_line(set_index)
+    other = script.new_line(set_index)
+    script.fill(shared, SHARED)
+    script.fill(other, EXCLUSIVE)
+    set_merge(script, True)
+    script.load(shared, 0)
+    assert not script.store(shared, 0, enables=0xFFFF)
+    script.load(shared, 0)
+    script.quiet()
+
+    # with the set buffered and dirty
+    script.store(other, 1)
+    assert not script.store(shared, 2, enables=0x0FF0)
+    script.load(shared, 2)
+    script.store(other, 2)
+    assert not script.store(shared, 2, enables=0xFFFF)
+    script.load(shared, 2)
+    script.quiet()
+
+    # the S copy is still in the arrays after a swap
+    swap_away(script, script.new_line(18))
+    load_every_chunk(script, shared)
+    script.quiet()
+    assert script.bank.line_state(shared) == SHARED and not script.bank.records
+
+    # upgrade in place, then the replays hit
+    script.fill(shared, EXCLUSIVE)
+    assert script.store(shared, 0, enables=0xFFFF)
+    assert script.store(shared, 2, enables=0x0FF0)
+    load_every_chunk(script, shared)
+    script.quiet()
+    push_out(script, shared, EXCLUSIVE, modified=True)
+    set_merge(script, False)
+    script.check_counters()
+
+
+def merge_off_held_line(script):
+    script.case("merge_off_held_line")
+    set_index = 9
+    resident = script.new_line(set_index)
+    script.fill(resident, EXCLUSIVE)
+    line = script.new_line(set_index)
+    assert not script.store(line, 0, enables=0xFFFF)
+    assert not script.store(line, 1, enables=0x00FF)
+    script.quiet()
+    set_merge(script, True)
+    read_status(script, 0x3)
+    kept = bytes(script.bank.truth_line(line))
+
+    # Nothing is written. Chunk 0 keeps its bytes, and chunk 1 would be complete if the
+    # second store were merged.
+    assert not script.store(line, 0, enables=0xFFFF)
+    script.load(line, 0)
+    assert not script.store(line, 1, enables=0xFF00)
+    script.load(line, 1)
+    assert not script.store(line, 2, enables=0xFFFF)
+    script.load(line, 2)
+    script.store(resident, 3)
+    script.quiet()
+    assert bytes(script.bank.truth_line(line)) == kept
+    swap_away(script, script.new_line(10))
+    load_every_chunk(script, line)
+    script.quiet()
+
+    # an S fill is dropped, and the E fill closes the line around the earlier bytes
+    script.fill(line, SHARED)
+    load_every_chunk(script, line)
+    script.quiet()
+    read_status(script, 0x3)
+    script.fill(line, EXCLUSIVE)
+    load_every_chunk(script, line)
+    script.quiet()
+    read_status(script, 0x1)
+    push_out(script, line, EXCLUSIVE, modified=True)
+    set_merge(script, False)
+    script.check_counters()
+
+
+def merge_off_zero_enables(script):
+    script.case("merge_off_zero_enables")
+    set_index = 35
+    exclusive, shared, modified = fill_set(script, set_index, (EXCLUSIVE, SHARED, MODIFIED))
+    held = script.new_line(set_index)
+    assert not script.store(held, 0, enables=0x00FF)
+    script.quiet()
+    set_merge(script, True)
+    absent = script.new_line(set_index)
+    assert not script.store(absent, 1, enables=0)
+    assert not script.store(shared, 1, enables=0)
+    assert not script.store(held, 1, enables=0)
+    assert script.store(exclusive, 2, enables=0)
+    assert script.store(modified, 3, enables=0)
+    load_every_chunk(script, absent, shared, held, exclusive)
+    script.quiet()
+    assert script.bank.line_state(exclusive) == EXCLUSIVE and script.bank.line_state(shared) == SHARED
+    set_merge(script, False)
+    close_all(script, (held,))
+    load_every_chunk(script, held)
+    script.quiet()
+    push_out(script, exclusive, SHARED, modified=False)
+    script.check_counters()
+
+
+def merge_off_hits(script):
+    script.case("merge_off_hits")
+    set_index = 40
+    exclusive, modified, silent = fill_set(script, set_index, (EXCLUSIVE, MODIFIED, EXCLUSIVE))
+    set_merge(script, True)
+    assert script.store(exclusive, 1)
+    script.load(exclusive, 1)
+    assert script.store(modified, 2, enables=0x0F0F)
+    script.load(modified, 2)
+    assert script.store(silent, 3, silent=True)
+    script.load(silent, 3)
+    script.quiet()
+    assert script.bank.line_state(exclusive) == MODIFIED and script.bank.line_state(silent) == EXCLUSIVE
+
+    # the changed lines leave with their bytes, the silent one without an eviction
+    start = len(script.evicted)
+    for _ in range(4):
+        script.fill(script.new_line(set_index), SHARED)
+    script.quiet()
+    evicted = [entry[0] for entry in script.evicted[start:]]
+    assert exclusive in evicted and modified in evicted and silent not in evicted
+    set_merge(script, False)
+    script.check_counters()
+
+
+def merge_off_touch(script):
+    script.case("merge_off_touch")
+    # A refused store touches nothing, whether its line is held or in S.
+    set_index = 44
+    ways = fill_set(script, set_index, (MODIFIED,) * 3)
+    held = script.new_line(set_index)
+    assert not script.store(held, 0, enables=0xFFFF)
+    script.quiet()
+    set_merge(script, True)
+    # way 0 leaves way 2 as the victim, and way 1 if the store touched the held way 3
+    script.load(ways[0], 1)
+    assert not script.store(held, 2, enables=0x0FF0)
+    script.quiet()
+    way, eviction = script.fill(script.new_line(set_index), MODIFIED)
+    assert way == 2 and eviction[0] == ways[2]
+    script.quiet()
+
+    shared_set = 45
+    lines = fill_set(script, shared_set, (MODIFIED, MODIFIED, MODIFIED, SHARED))
+    script.quiet()
+    # way 0 leaves way 2 as the victim, and way 1 if the store touched the S way 3
+    script.load(lines[0], 1)
+    assert not script.store(lines[3], 2, enables=0xFFFF)
+    script.quiet()
+    way, eviction = script.fill(script.new_line(shared_set), MODIFIED)
+    assert way == 2 and eviction[0] == lines[2]
+    script.quiet()
+    set_merge(script, False)
+    close_all(script, (held,))
+    load_every_chunk(script, held)
+    script.quiet()
+    script.check_counters()
+
+
+def merge_switch_in_fill_gap(script):
+    script.case("merge_switch_in_fill_gap")
+    # CTRL[3] changes between the beats of a fill, and a store to an absent line of the fill's
+    # set is accepted after the write response and waits behind the fill. It must be decided
+    # with the new value: merged when merging was turned on, refused when it was turned off.
+    for set_index, disabled in ((12, True), (13, False)):
+        set_merge(script, disabled)
+        incoming = script.new_line(set_index)
+        line = script.new_line(set_index)
+        script.fill(incoming, EXCLUSIVE, hold=True)
+        script.emit(FILL_OPEN)
+        set_merge(script, not disabled, settle=False)
+        assert not script.store(line, 1, enables=0xFFFF, in_gap_of_set=True)
+        script.wait(4)
+        script.emit(RELEASE)
+        script.fill_sync()
+        script.quiet()
+        assert (script.bank.record_of(line) is not None) == disabled
+        script.load(line, 1)
+        load_every_chunk(script, incoming)
+        script.quiet()
+        replay = bytes(script.bank.truth_line(line)[16:32])
+        script.fill(line, EXCLUSIVE)
+        if not disabled:
+            assert script.store(line, 1, enables=0xFFFF, data=script.changed_bytes(line, 1, 0xFFFF))
+        load_every_chunk(script, line)
+        script.quiet()
+        assert disabled or replay != bytes(script.bank.truth_line(line)[16:32])
+    set_merge(script, False)
+    script.check_counters()
+
+
+def merge_switch_store_waits_for_fill(script):
+    script.case("merge_switch_store_waits_for_fill")
+    # The store is accepted in the gap before the write, and is still waiting behind the fill
+    # when the value changes, so it is decided with the new value after the last beat.
+    for set_index, disabled in ((14, True), (15, False)):
+        set_merge(script, disabled)
+        incoming = script.new_line(set_index)
+        line = script.new_line(set_index)
+        script.fill(incoming, EXCLUSIVE, hold=True)
+        script.emit(FILL_OPEN)
+        pending = script.store_undecided(line, 2, enables=0xFFFF, in_gap_of_set=True)
+        script.sync()
+        set_merge(script, not disabled, settle=False)
+        script.wait(2)
+        script.emit(RELEASE)
+        script.fill_sync()
+        assert script.decide_undecided(pending) is False
+        script.quiet()
+        assert (script.bank.record_of(line) is not None) == disabled
+        script.load(line, 2)
+        load_every_chunk(script, incoming)
+        script.quiet()
+        script.fill(line, EXCLUSIVE)
+        if not disabled:
+            assert script.store(line, 2, enables=0xFFFF)
+        load_every_chunk(script, line)
+        script.quiet()
+    set_merge(script, False)
+    script.check_counters()
+
+
+def merge_switch_gap_other_set(script):
+    script.case("merge_switch_gap_other_set")
+    # the same switch with the store to another set, which swaps after the fill
+    for set_index, disabled in ((24, True), (26, False)):
+        set_merge(script, disabled)
+        incoming = script.new_line(set_index)
+        line = script.new_line(set_index + 1)
+        script.fill(incoming, EXCLUSIVE, hold=True)
+        script.emit(FILL_OPEN)
+        set_merge(script, not disabled, settle=False)
+        assert not script.store(line, 3, enables=0x0FF0, in_gap=True)
+        script.wait(4)
+        script.emit(RELEASE)
+        script.fill_sync()
+        script.quiet()
+        assert (script.bank.record_of(line) is not None) == disabled
+        load_every_chunk(script, line, incoming)
+        script.quiet()
+        script.fill(line, EXCLUSIVE)
+        if not disabled:
+            assert script.store(line, 3, enables=0x0FF0)
+        load_every_chunk(script, line)
+        script.quiet()
+    set_merge(script, False)
+    script.check_counters()
+
+
+def merge_counter_freeze(script):
+    script.case("merge_counter_freeze")
+    # A driver freezes the counters by writing 0x3 and then 0x7, which leaves merging on.
+    resident = script.new_line(50)
+    script.fill(resident, EXCLUSIVE)
+    before = script.new_line(51)
+    assert not script.store(before, 0, enables=0xFFFF)
+    script.load(before, 0)
+    script.quiet()
+    script.axi_write(model.REGISTER_CTRL, 0x3)
+    script.axi_sync()
+    script.quiet(16)
+    between = script.new_line(52)
+    assert not script.store(between, 1, enables=0xFFFF)
+    assert not script.store(before, 2, enables=0xFFFF)
+    script.load(between, 1)
+    script.load(before, 2)
+    script.store(resident, 3)
+    script.quiet()
+    script.check_counters()
+    script.axi_write(model.REGISTER_CTRL, 0x7)
+    script.axi_sync()
+    script.quiet(16)
+    after = script.new_line(53)
+    assert not script.store(after, 3, enables=0xFFFF)
+    assert not script.store(between, 0, enables=0x00FF)
+    load_every_chunk(script, before, between, after)
+    script.quiet()
+    read_status(script, 0x3)
+    script.check_counters()
+    close_all(script, (before, between, after))
+    load_every_chunk(script, before, between, after)
+    script.quiet()
+    script.check_counters()
+
+    # the same writes in mid-traffic, where any counter may or may not see the events around them
+    lines = [script.new_line(set_index) for set_index in (54, 55, 56, 57)]
+    assert not script.store(lines[0], 0, enables=0xFFFF)
+    script.axi_write(model.REGISTER_CTRL, 0x3)
+    for index, line in enumerate(lines[1:], 1):
+        assert not script.store(line, index, enables=0xFFFF)
+        script.load(lines[index - 1], index - 1)
+        script.store(resident, index)
+        script.wait(2)
+    script.axi_write(model.REGISTER_CTRL, 0x7)
+    for index, line in enumerate(lines):
+        assert not script.store(line, (index + 1) % 4, enables=0xF00F)
+        script.load(line, index)
+    script.axi_sync()
+    script.quiet(16)
+    script.uncertain_counters.update(script.bank.counter_names)
+    load_every_chunk(script, *lines)
+    script.quiet()
+    close_all(script, lines)
+    load_every_chunk(script, resident, *lines)
+    script.quiet()
+    script.check_counters()
+
+
+def merge_disable_data_before_address(script):
+    script.case("merge_disable_data_before_address")
+    # W is taken several cycles before AW, and the W pins carry other data in the write cycle.
+    for index, skew in enumerate((2, 3, 4, 5, 6, 3)):
+        disabled = index % 2 == 0
+        value = 0x7 | (model.CTRL_MERGE_DISABLE if disabled else 0)
+        script.axi_write(model.REGISTER_CTRL, value, order=WRITE_DATA_FIRST | WRITE_OTHER_DATA, skew=skew)
+        script.axi_read(model.REGISTER_CTRL, value, mask=0xF)
+        script.axi_sync()
+        script.quiet(16)
+        line = script.new_line(58 + index)
+        chunk = index % 4
+        assert not script.store(line, chunk, enables=0xFFFF)
+        script.load(line, chunk)
+        script.quiet()
+        script.fill(line, EXCLUSIVE)
+        if disabled:
+            assert script.store(line, chunk, enables=0xFFFF)
+        script.load(line, chunk)
+        script.quiet()
+    set_merge(script, False)
+    script.check_counters()
+
+
+def merge_off_waiting_store(script):
+    script.case("merge_off_waiting_store")
+    # A store waits for room when merging is turned off, and is then refused at once.
+    resident = script.new_line(30)
+    script.fill(resident, EXCLUSIVE)
+    held = open_records(script, (30, 31, 32, 33), enables=0xFFFF)
+    script.quiet()
+    waiting = script.new_line(34)
+    assert script.store(waiting, 0, enables=0xFFFF) is None
+    script.load(held[0], 0)
+    script.store(resident, 1)
+    script.load(waiting, 0)
+    script.wait(12)
+    set_merge(script, True, settle=False)
+    script.after_fill()
+    assert script.retry_decision == model.STORE_REFUSED
+    script.quiet()
+    assert len(script.bank.records) == 4
+    set_merge(script, False)
+    close_all(script, held)
+    script.fill(waiting, EXCLUSIVE)
+    assert script.store(waiting, 0, enables=0xFFFF)
+    load_every_chunk(script, waiting, *held)
+    script.quiet()
+    script.check_counters()
+
+
+def merge_off_resets(script):
+    script.case("merge_off_resets")
+    set_merge(script, True)
+
+    # rst_n alone keeps CTRL[3], and the first store after it is refused
+    line = script.new_line(36)
+    script.core_reset(3)
+    assert not script.store(line, 0, enables=0xFFFF)
+    script.load(line, 0)
+    script.core_reset_end()
+    script.quiet()
+    script.read_baseline()
+    script.axi_read(model.REGISTER_CTRL, 0xF, mask=0xF)
+    script.axi_sync()
+
+    # reg_rst_n alone clears it, and a store right after the reset merges
+    script.reg_reset(2)
+    script.uncertain_counters.update(("buffer_loads", "writebacks"))
+    assert not script.store(line, 1, enables=0xFFFF)
+    script.load(line, 1)
+    script.axi_read(model.REGISTER_CTRL, 0x7, mask=0xF)
+    script.axi_sync()
+    script.quiet(16)
+    read_status(script, 0x3)
+    script.fill(line, EXCLUSIVE)
+    load_every_chunk(script, line)
+    script.quiet()
+    script.check_counters()
+
+
+ECO1_DIRECTED = (
+    merge_off_absent_line,
+    merge_off_shared_line,
+    merge_off_held_line,
+    merge_off_zero_enables,
+    merge_off_hits,
+    merge_off_touch,
+    merge_switch_in_fill_gap,
+    merge_switch_store_waits_for_fill,
+    merge_switch_gap_other_set,
+    merge_counter_freeze,
+    merge_disable_data_before_address,
+    merge_off_waiting_store,
+    merge_off_resets,
+)
+
+
+def merge_disable_register(script):
+    ctrl = model.REGISTER_CTRL
+    script.axi_write(ctrl, 0xF)
+    script.axi_read(ctrl, 0xF, mask=0xF)
+    script.axi_write(ctrl, 0x8, strobes=0x1)
+    script.axi_read(ctrl, 0x8, mask=0xF)
+    script.axi_write(ctrl, 0x7, strobes=0xE)
+    script.axi_read(ctrl, 0x8, mask=0xF)
+    script.axi_write(ctrl, 0xFFFFFFFF)
+    script.axi_read(ctrl, 0xF)
+    script.axi_read(model.REGISTER_ID, script.bank.id_value)
+    script.axi_write(ctrl, 0x7, order=WRITE_DATA_FIRST | WRITE_OTHER_DATA, skew=4)
+    script.axi_read(ctrl, 0x7, mask=0xF)
+    script.axi_write(ctrl, 0xF, order=WRITE_DATA_FIRST | WRITE_OTHER_DATA, skew=2)
+    script.axi_read(ctrl, 0xF, mask=0xF)
+    script.axi_write(ctrl, 0x7, order=WRITE_ADDRESS_FIRST, skew=3)
+    script.axi_read(ctrl, 0x7)
+    script.axi_sync()
+
+
+def register_counters_merge_off(script):
+    script.case("register_counters_merge_off")
+    # every refused store counts in STORE_MISSES
+    exclusive, shared, modified = fill_set(script, 8, (EXCLUSIVE, SHARED, MODIFIED))
+    held = script.new_line(8)
+    assert not script.store(held, 0, enables=0xFFFF)
+    script.quiet()
+    set_merge(script, True)
+    absent = script.new_line(9)
+    assert not script.store(absent, 1, enables=0xFFFF)
+    assert not script.store(absent, 2, enables=0)
+    assert not script.store(shared, 1, enables=0x00FF)
+    assert not script.store(held, 1, enables=0xFFFF)
+    assert script.store(exclusive, 2, enables=0xFFFF)
+    assert script.store(modified, 3, silent=True)
+    script.load(held, 0)
+    script.load(absent, 1)
+    script.quiet()
+    script.check_counters()
+    set_merge(script, False)
+    close_all(script, (held,))
+    script.check_counters()
+
+
 def build_directed(seed, revision="base"):
     script = Script(seed, revision)
-    for case in FINAL_DIRECTED if script.final else DIRECTED:
+    if script.bank.eco1:
+        cases = ECO1_DIRECTED
+    elif script.final:
+        cases = FINAL_DIRECTED
+    else:
+        cases = DIRECTED
+    for case in cases:
         case(script)
     script.end()
     return script
@@ -2197,6 +2750,8 @@ def build_registers(seed, revision="base"):
         register_counters_final(script)
     else:
         register_counters(script)
+    if script.bank.eco1:
+        register_counters_merge_off(script)
     script.end()
     return script
 
@@ -2205,15 +2760,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--revision", choices=("base", "final", "both"), default="both",
-                        help="the final drop's files go to the folder final/ under --out")
+    parser.add_argument("--revision", choices=model.REVISIONS + ("all",), default="all",
+                        help="the files of the final drop and of the ECO 1 revision go to the folders "
+                             "final/ and final_eco1/ under --out")
     arguments = parser.parse_args()
-    for revision in ("base", "final"):
-        if arguments.revision not in (revision, "both"):
+    for revision in model.REVISIONS:
+        if arguments.revision not in (revision, "all"):
             continue
         out = pathlib.Path(arguments.out)
-        if revision == "final":
-            out = out / "final"
+        if revision != "base":
+            out = out / revision
         out.mkdir(parents=True, exist_ok=True)
         build_directed(arguments.seed, revision).write_file(out / "directed.hex", "model/make_cases.py")
         build_registers(arguments.seed, revision).write_file(out / "registers.hex", "model/make_cases.py")
