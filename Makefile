@@ -29,18 +29,19 @@ test: own-tests
 # gets what the machine has left.
 CI_SIGNOFF_CORES ?= $(shell n=$$(( $$(nproc) - 8 )); echo $$(( n < 2 ? 2 : n )))
 
-# Both revisions: the tests of each, one after the other, beside the flow of each through
-# placement. The patched copy of the final drop is made first, so no two jobs write it.
-ci: final-src
+# Every revision's tests, one after the other, beside the flows of base and final drop
+# through placement. The patched copies are made first, so no two jobs write them.
+ci: final-src final-eco1-src
 	$(MAKE) -j 3 --output-sync=target ci-tests ci-flow ci-flow-final SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 ci-tests:
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory test-final
+	$(MAKE) --no-print-directory test-final-eco1
 
 ci-flow: place check-floorplan check-floorplan-fails early
 
-ci-flow-final: place-final check-floorplan-final early-final
+ci-flow-final: place-final check-floorplan-final early-final early-final-eco1
 
 # constraints and taps on the placed database, as CI runs them
 early: place

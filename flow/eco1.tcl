@@ -218,6 +218,16 @@ foreach output {data3_next ctrl3_next rdata3_next rdata8_next merge_off_next ans
   dict set patch_nets $output [new_net eco1_$output]
 }
 
+# The clk copy takes CTRL[3] from reg_clk, whose flops are clocked about 170 ps ahead of the
+# clk leaves at the slow corner, so the crossing needs delay for hold, as the released enables
+# have (three HB4 cells on write_grouping_enable). One delay cell starts the chain here, and
+# more join it after placement until hold is met.
+set hold_master HB4xp67_ASAP7_75t_R
+set hold_cells [list [new_cell $hold_master eco1_hold_0]]
+connect [lindex $hold_cells 0] A [dict get $patch_nets ctrl3_qn]
+dict set patch_nets ctrl3_delayed_qn [new_net eco1_ctrl3_delayed_qn]
+connect [lindex $hold_cells 0] Y [dict get $patch_nets ctrl3_delayed_qn]
+
 # The patch cells. Their inputs connect first, so that the gated nets can then move their
 # loads past them.
 set patch_cells {}
@@ -437,6 +447,38 @@ foreach cell $eco_new_cells {
   lassign [$cell getLocation] x y
   puts $report [format "placed %-36s %-24s at (%.3f, %.3f), %.1f um from its pins' centre" \
     [$cell getName] [[$cell getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$distance / 1000.0}]]
+}
+
+# Hold of the crossing on placement parasitics, which read a few ps from the routed
+# extraction, so the chain grows until 20 ps are left at both corners.
+set_propagated_clock [all_clocks]
+set copy_pin [get_pins "merge_off\$_DFFE_PP_/D"]
+proc copy_hold {} {
+  global copy_pin
+  estimate_parasitics -placement
+  set worst 1e9
+  foreach scene {slow fast} {
+    set path [lindex [find_timing_paths -to $copy_pin -path_delay min -scenes $scene -group_path_count 1] 0]
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set hold_slack [copy_hold]
+while {$hold_slack < 20 && [llength $hold_cells] < 10} {
+  set head [lindex $hold_cells 0]
+  set cell [new_cell $hold_master eco1_hold_[llength $hold_cells]]
+  set link [new_net eco1_hold_net_[llength $hold_cells]]
+  connect $cell A [dict get $patch_nets ctrl3_qn]
+  connect $cell Y $link
+  connect $head A $link
+  set hold_cells [linsert $hold_cells 0 $cell]
+  place_near $cell
+  set hold_slack [copy_hold]
+}
+puts $report [format "delay cells from CTRL\[3\] to its clk copy: %d, hold slack on placement parasitics %.1f ps" \
+  [llength $hold_cells] $hold_slack]
+if {$hold_slack < 20} {
+  error "hold of the clk copy of CTRL\[3\] is not met with [llength $hold_cells] delay cells"
 }
 
 # The cut fillers leave gaps next to the new cells, which filler cells close again.

@@ -1,6 +1,7 @@
 // Logic that the ECO 1 netlist change adds to the final drop's routed database. Every input is
 // an existing net or the QN output of a new flop, and every output drives a D input or takes
 // the place of a gated net. Flops have QN outputs only, so their values come in inverted.
+// The clk copy reads CTRL[3] through delay cells (ctrl3_delayed_qn) for hold across the clocks.
 module eco1_patch (
   // register block on reg_clk
   input  wire        reg_rst_n,
@@ -27,6 +28,7 @@ module eco1_patch (
   input  wire        opening_next,
   input  wire        take_next,
   input  wire        merge_off_qn,
+  input  wire        ctrl3_delayed_qn,
   input  wire        request_write,
   input  wire        answer_n,
   output wire        merge_off_next,
@@ -52,7 +54,7 @@ module eco1_patch (
   // copy of CTRL[3] on clk, held from a store's pick or take to its merge
   wire merge_hold = opening_next | take_next;
 
-  assign merge_off_next = merge_hold ? ~merge_off_qn : ~ctrl3_qn;
+  assign merge_off_next = merge_hold ? ~merge_off_qn : ~ctrl3_delayed_qn;
 
   // P1 decision: a store with merging off is answered and finds no held line
   assign answer_n_gated = answer_n & merge_off_qn;

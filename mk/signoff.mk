@@ -4,7 +4,7 @@ VIEWS_DIR = build/views/$(FLOW_VARIANT)
 
 .PHONY: signoff signoff-base signoff-final views views-final
 
-# Each stage is rebuilt as its inputs require, so an empty build/ rebuilds them all. Both
+# Each stage is rebuilt as its inputs require, so an empty build/ rebuilds them all. The three
 # revisions are signed off and their DEFs compared. Every part always runs, and the target
 # fails if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
@@ -13,6 +13,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-final || status=1; \
+	$(MAKE) --no-print-directory signoff-final-eco1 || status=1; \
 	$(MAKE) --no-print-directory compare-defs || status=1; \
 	exit $$status
 

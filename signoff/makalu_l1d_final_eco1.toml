@@ -20,9 +20,9 @@ gds = "build/flow/results/asap7/makalu_l1d/$flow_variant/6_final.gds"
 # into free sites, where the filler cells under them are removed.
 [frozen]
 start = "build/flow/results/asap7/makalu_l1d/final/6_final.odb"
-keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells are removed where the ECO's new cells are placed, and are not logic"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["merge_disable$_SDFFE_PN0P_", "merge_off$_DFFE_PP_", "regs.data_bits[3]$_DFFE_PP_"]
+reason = "the ECO's three new flops are clock sinks on existing leaves of the tree, and no clock cell is added, moved or removed"
 
 # supply
 # The chip's M8 stripes run west to east every 32.4 um for each net (nine of the block's 3.6 um
