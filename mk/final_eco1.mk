@@ -138,7 +138,7 @@ $(ECO1_STAMPS)/netlist.done: $(ECO1_STAMPS)/netlist.hash
 	  || { tail $(ECO1_REPORTS)/5_3_eco1_reference.log; exit 1; }
 	python3 flow/eco1_locate.py --netlist $(ECO1_START)/6_final.v --reference $(ECO1_RESULTS)/eco1_reference.json \
 	  --liberty $(ECO1_LIB_FILES) --signal $(ECO1_SIGNALS) --tcl $(ECO1_RESULTS)/eco1_located.tcl \
-	  | tee $(ECO1_REPORTS)/5_3_eco1_locate.txt
+	  > $(ECO1_REPORTS)/5_3_eco1_locate.txt; status=$$?; cat $(ECO1_REPORTS)/5_3_eco1_locate.txt; exit $$status
 	LIB_FILES="$(ECO1_LIB_FILES)" DONT_USE_CELLS="$(ECO1_DONT_USE)" PATCH_VERILOG=flow/eco1_patch.v \
 	  PATCH_JSON=$(ECO1_RESULTS)/eco1_patch.json yosys -c flow/eco1_patch.tcl > $(ECO1_REPORTS)/5_3_eco1_patch.log 2>&1 \
 	  || { tail $(ECO1_REPORTS)/5_3_eco1_patch.log; exit 1; }
