@@ -2,6 +2,7 @@
 """Writes the testbench's case files in tests/cases/ from the reference model."""
 
 import argparse
+import copy
 import pathlib
 import random
 
@@ -61,6 +62,13 @@ TIMING_IN_GAP_OF_SET = 5
 FREE_STORES = 1
 FREE_EVICTIONS = 2
 
+# order flags of loads, stores and eviction beats: a store flagged ORDER_FREE may fall on either
+# side of the next fill to its set, and an op flagged with one order holds for that order alone
+ORDER_STORE_FIRST = 1
+ORDER_FILL_FIRST = 2
+ORDER_FREE = 4
+ORDER_TEXT = {0: "", ORDER_STORE_FIRST: " (store first)", ORDER_FILL_FIRST: " (fill first)"}
+
 # register read flags
 READ_BASELINE = 1
 READ_DELTA = 2
@@ -117,6 +125,10 @@ class Script:
         self.settled = True
         self.fill_open = False
         self.file_evictions = True
+        # after a free store, the model with the store ordered after the fill, until the case ends
+        self.fill_first = None
+        self.free_store = None
+        self.fill_first_evicted = []
 
     def emit(self, op, comment=None, **fields):
         self.emit_word(pack(op, **fields), comment)
@@ -162,6 +174,8 @@ class Script:
         self.emit_word(CASE | int.from_bytes(text, "little") << 16, name)
         self.uncertain_counters = set()
         self.uncertain_lines = set()
+        self.fill_first = None
+        self.free_store = None
         self.read_baseline()
 
     def read_baseline(self):
@@ -175,6 +189,9 @@ class Script:
 
     def check_counters(self):
         self.quiet()
+        if self.fill_first is not None:
+            self.uncertain_counters.update(name for name in self.bank.counter_names
+                                           if self.bank.counters[name] != self.fill_first.counters[name])
         for name in self.bank.counter_names:
             offset = self.bank.counter_offset[name]
             if name == "stalls":
@@ -240,6 +257,8 @@ class Script:
         extra = self.timing(**timing)
         if self.final and not either:
             return self.load_final(line, chunk, address, extra)
+        if self.fill_first is not None:
+            return self.load_both_orders(line, chunk, address, extra)
         if line in self.uncertain_lines:
             hit, _ = self.bank.load(address)
             self.emit(LOAD, f"load {line:08x}.{chunk} (bench model)", address=address, expect=EXPECT_BENCH,
@@ -259,7 +278,18 @@ class Script:
                   expect_data=int.from_bytes(data, "little") if hit else 0, extra=extra)
         return hit
 
-    def store(self, line, chunk, enables=0xFFFF, data=None, either=False, silent=False, **timing):
+    def load_both_orders(self, line, chunk, address, extra):
+        outcomes = [self.bank.load(address), self.fill_first.load(address)]
+        orders = [(0, outcomes[0])]
+        if outcomes[0] != outcomes[1]:
+            orders = [(ORDER_STORE_FIRST, outcomes[0]), (ORDER_FILL_FIRST, outcomes[1])]
+        for order, (hit, data) in orders:
+            self.emit(LOAD, f"load {line:08x}.{chunk} {'hit' if hit else 'miss'}{ORDER_TEXT[order]}",
+                      flags=order, address=address, expect=EXPECT_HIT if hit else EXPECT_MISS,
+                      expect_data=int.from_bytes(data, "little") if hit else 0, extra=extra)
+        return outcomes[0][0]
+
+    def store(self, line, chunk, enables=0xFFFF, data=None, either=False, silent=False, free=False, **timing):
         self.unsettle()
         address = self.address(line, chunk)
         extra = self.timing(**timing)
@@ -268,6 +298,17 @@ class Script:
         value = int.from_bytes(data, "little")
         if self.final and not either:
             return self.store_final(line, chunk, address, enables, data, extra)
+        if self.fill_first is not None:
+            raise ValueError("store after a free store in the same case")
+        if free:
+            # the response shows the order, so the case file leaves it to the bench
+            self.fill_first = copy.deepcopy(self.bank)
+            self.free_store = (address, enables, data)
+            self.fill_first_evicted = []
+            hit = self.bank.store(address, enables, data)
+            self.emit(STORE, f"store {line:08x}.{chunk} free", flags=ORDER_FREE, address=address,
+                      enables=enables, wdata=value, expect=EXPECT_BENCH, extra=extra)
+            return hit
         if either:
             self.bank.count("stores")
             self.uncertain_counters.update(("store_hits", "silent_stores", "writebacks"))
@@ -288,6 +329,18 @@ class Script:
             self.uncertain_counters.update(("buffer_loads", "writebacks"))
         held = self.bank.line_state(line) in (EXCLUSIVE, MODIFIED)
         way, eviction = self.bank.fill(line, state)
+        orders = [(0, eviction)]
+        if self.fill_first is not None:
+            _, other = self.fill_first.fill(line, state)
+            if self.free_store is not None:
+                if model.line_set(line) != model.line_set(model.line_of(self.free_store[0])):
+                    raise ValueError("fill to another set while a free store waits")
+                self.fill_first.store(*self.free_store)
+                self.free_store = None
+            if other is not None:
+                self.fill_first_evicted.append(other)
+            if other != eviction:
+                orders = [(ORDER_STORE_FIRST, eviction), (ORDER_FILL_FIRST, other)]
         flags = (FILL_HOLD if hold else 0) | (FILL_EARLY if early else 0) | (FILL_RACE if race else 0)
         extra = state
         if after_request is not None:
@@ -295,12 +348,15 @@ class Script:
             extra |= after_request << 8
         self.emit(FILL, f"fill {line:08x} {model.STATE_NAMES[state]} way {way}{' dropped' if held else ''}",
                   flags=flags, arg=(gap & 0xFF) | (delay & 0xFF) << 8, address=line << 8, extra=extra)
-        if eviction is not None:
-            victim, data = eviction
+        for order, order_eviction in orders:
+            if order_eviction is None:
+                continue
+            victim, data = order_eviction
             for beat in range(2):
                 value = int.from_bytes(data[32 * beat:32 * beat + 32], "little")
-                self.emit(EVICT, f"evict {victim:08x} beat {beat}", arg=beat, address=victim << 8,
-                          wdata=value & ((1 << 128) - 1), expect_data=value >> 128)
+                self.emit(EVICT, f"evict {victim:08x} beat {beat}{ORDER_TEXT[order]}", flags=order, arg=beat,
+                          address=victim << 8, wdata=value & ((1 << 128) - 1), expect_data=value >> 128)
+        if eviction is not None:
             self.evictions += 1
             self.evicted.append(eviction)
         if wait and not hold:
@@ -310,6 +366,8 @@ class Script:
         return way, eviction
 
     def wait_eviction(self):
+        if self.fill_first is not None:
+            raise ValueError("the two orders of a free store may count evictions differently")
         self.emit(WAIT_EVICT, arg=self.evictions)
 
 
@@ -1034,19 +1092,31 @@ def change_before_fill_victim(script):
     victim_data = bytes(script.bank.truth_line(victim))
 
     # X is the victim only for a fill that misses the store's touch and its E to M change. The
-    # store leaves P1 in the cycle before the grant, so the fill is ordered after it, replaces
-    # the other way and leaves X in M. The interface would also let the fill go first (X dropped
-    # and the store missed), which this case does not accept.
-    script.store(line, 1, enables=0x0400)
+    # interface lets the two fall either way, and the bench takes the order from the store's
+    # response. With the store first the fill replaces the other way's M line and X stays in M.
+    # With the fill first X is dropped without an eviction and the store misses.
+    hits = script.bank.counters["store_hits"]
+    script.store(line, 1, enables=0x0400, free=True)
     incoming = script.new_line(set_index)
     taken, eviction = script.fill(incoming, EXCLUSIVE, delay=1, race=True, after_request=1)
     assert taken == first and eviction == (victim, victim_data)
+    assert script.bank.line_state(line) == MODIFIED and script.bank.counters["store_hits"] == hits + 1
+    other = script.fill_first
+    assert other.find_way(incoming) == way and other.find_way(line) is None
+    assert other.line_state(victim) == MODIFIED and other.counters["store_hits"] == hits
+    assert not script.fill_first_evicted
     script.quiet()
     script.load(line, 1)
     script.load(incoming, 0)
     script.load(victim, 2)
     script.quiet()
-    push_out(script, line, EXCLUSIVE, modified=True)
+
+    # four fills replace every way, so the line left in M goes out with its bytes
+    line_data = bytes(script.bank.truth_line(line))
+    for _ in range(4):
+        script.fill(script.new_line(set_index), EXCLUSIVE)
+    assert script.evicted[-2:] == [(victim, victim_data), (line, line_data)]
+    assert script.fill_first_evicted == [(victim, victim_data)]
     script.check_counters()
 
 
@@ -2668,6 +2738,143 @@ def merge_off_resets(script):
     script.check_counters()
 
 
+# ECO 1 Murphi counterexamples
+
+# Where the write of CTRL[3] is placed against a fill in the sweep below, as a wait before the
+# round, the fill's delay and a wait after beat 0. The write is started with the fill, whose
+# beat 0 is then held back by the delay, or that many cycles after beat 0. The register clock
+# moves axi_bvalid in steps of two cycles, and a delay or wait of one cycle gives the other.
+SWEEP_WRITE_FIRST = tuple((0, delay, None) for delay in range(7)) + ((1, 0, None),)
+SWEEP_FILL_FIRST = tuple((0, delay, after) for after in (0, 2, 4) for delay in (0, 1))
+
+
+def murphi_eco1_store_behind_fill_old_setting(script):
+    script.case("murphi_eco1_store_behind_fill_old_setting")
+    # CTRL[3] changes while a fill of set S is in the bank, and a store to an absent line of S,
+    # accepted after the write response and between the fill's beats, waits behind the fill. The
+    # store must be decided with the new value, wherever in the fill the write lands. Over the
+    # rounds axi_bvalid rises in every cycle from the one before beat 0 to 11 cycles after it,
+    # in both directions, and each fill swaps the set buffer away from a dirty set first.
+    set_index = 0
+    for lead, delay, after in SWEEP_WRITE_FIRST + SWEEP_FILL_FIRST:
+        for disabled in (True, False):
+            if lead:
+                script.wait(lead)
+            incoming = script.new_line(set_index)
+            line = script.new_line(set_index)
+            value = 0x7 | (model.CTRL_MERGE_DISABLE if disabled else 0)
+            if after is None:
+                script.axi_write(model.REGISTER_CTRL, value)
+            script.fill(incoming, EXCLUSIVE, hold=True, delay=delay)
+            script.emit(FILL_OPEN)
+            if after is not None:
+                script.wait(after)
+                script.axi_write(model.REGISTER_CTRL, value)
+            script.axi_sync()
+            data = script.changed_bytes(line, 0, 0xFFFF)
+            assert not script.store(line, 0, enables=0xFFFF, data=data, in_gap_of_set=True)
+            script.wait(4)
+            script.emit(RELEASE)
+            script.fill_sync()
+            script.quiet()
+            assert (script.bank.record_of(line) is None) == disabled
+            read_status(script, 0x1 if disabled else 0x3)
+            script.load(line, 0)
+            script.quiet()
+
+            # the core replays a refused store after its fetch, and a performed one needs none
+            script.fill(line, EXCLUSIVE)
+            if disabled:
+                assert script.store(line, 0, enables=0xFFFF, data=data)
+            assert script.load(line, 0)
+            script.quiet()
+            assert bytes(script.bank.truth_line(line)[0:16]) == data
+            set_index += 1
+    script.check_counters()
+
+
+def murphi_eco1_store_lost_across_switch(script):
+    script.case("murphi_eco1_store_lost_across_switch")
+    # Under merging off a load of B misses and the core fetches B. Merging is turned on while
+    # B's fill in S is between its beats, and a store to an absent line C follows the write
+    # response. C is decided with merging on, so it becomes held with the store's bytes, and C's
+    # fill in E closes it in M around them. C is in B's set, then in another set.
+    for set_index, same_set in ((30, True), (32, False)):
+        set_merge(script, True)
+        fetched = script.new_line(set_index)
+        assert not script.load(fetched, 2)
+        script.quiet()
+        script.fill(fetched, SHARED, hold=True)
+        script.emit(FILL_OPEN)
+        set_merge(script, False, settle=False)
+        line = script.new_line(set_index if same_set else set_index + 1)
+        data = script.changed_bytes(line, 1, 0xFFFF)
+        timing = {"in_gap_of_set": True} if same_set else {"in_gap": True}
+        assert not script.store(line, 1, enables=0xFFFF, data=data, **timing)
+        script.wait(4)
+        script.emit(RELEASE)
+        script.fill_sync()
+        script.quiet()
+        assert script.bank.record_of(line) is not None
+        read_status(script, 0x3)
+        assert script.load(line, 1)
+        load_every_chunk(script, fetched)
+        script.quiet()
+        script.fill(line, EXCLUSIVE)
+        load_every_chunk(script, line)
+        script.quiet()
+        assert bytes(script.bank.truth_line(line)[16:32]) == data
+        read_status(script, 0x1)
+        push_out(script, line, EXCLUSIVE, modified=True)
+    script.check_counters()
+
+
+def murphi_eco1_write_between_take_and_merge(script):
+    script.case("murphi_eco1_write_between_take_and_merge")
+    # A store to an absent line of a full set picks its victim, and the L2 holds back the
+    # victim's eviction, so the store waits between its take of the way and its merge. CTRL[3]
+    # is set to 1 meanwhile. The store has begun to make its line held, so it is still performed
+    # and answered with st_miss = 1. The first round releases the eviction 6 cycles after the
+    # write response, and the others 0 to 6 cycles after the write is started, which moves
+    # axi_bvalid from just after the store's response to before the eviction's first beat.
+    for round_index, release in enumerate((None, 0, 1, 2, 3, 4, 5, 6)):
+        set_index = 40 + round_index
+        fill_set(script, set_index, (MODIFIED,) * 4)
+        script.quiet()
+        victim = line_in_way(script, set_index, script.bank.plru_order(set_index)[0])
+        script.ready(HOLD_EVICT)
+        line = script.new_line(set_index)
+        data = script.changed_bytes(line, 0, 0xFFFF)
+        assert not script.store(line, 0, enables=0xFFFF, data=data)
+        script.wait_eviction_offer()
+        script.axi_write(model.REGISTER_CTRL, 0xF)
+        if release is None:
+            script.axi_sync()
+            script.wait(6)
+            script.ready(0)
+        else:
+            script.wait(release)
+            script.ready(0)
+            script.axi_sync()
+        script.quiet(16)
+        assert script.bank.record_of(line) is not None
+        read_status(script, 0x3)
+        assert script.load(line, 0)
+        assert not script.load(line, 1)
+        assert not script.load(victim, 0)
+        script.quiet()
+
+        # the fill closes the line around the store's bytes, and they leave with it
+        script.fill(line, EXCLUSIVE)
+        load_every_chunk(script, line)
+        script.quiet()
+        assert bytes(script.bank.truth_line(line)[0:16]) == data
+        read_status(script, 0x1)
+        push_out(script, line, EXCLUSIVE, modified=True)
+        set_merge(script, False)
+    script.check_counters()
+
+
 ECO1_DIRECTED = (
     merge_off_absent_line,
     merge_off_shared_line,
@@ -2682,6 +2889,9 @@ ECO1_DIRECTED = (
     merge_disable_data_before_address,
     merge_off_waiting_store,
     merge_off_resets,
+    murphi_eco1_store_behind_fill_old_setting,
+    murphi_eco1_store_lost_across_switch,
+    murphi_eco1_write_between_take_and_merge,
 )
 
 

@@ -611,6 +611,8 @@ module makalu_l1d_tb;
         either_pending[set_index]++;
         either_lines.push_back(line);
       end else begin
+        if (request.order[ORDER_FREE])
+          hold_order(request);
         model_store(request.address, request.enables, request.wdata, hit);
         entry.hit = hit;
       end
@@ -642,6 +644,108 @@ module makalu_l1d_tb;
     way = find_way(entry.line);
     if (way >= 0)
       model_state[set_of_line(entry.line)][way] = STATE_M;
+  endfunction
+
+  // A store flagged free may fall on either side of the next fill to its set. The model takes it
+  // first and keeps a copy from before it. The store's response or an eviction then shows the
+  // order, and if the fill went first the copy is put back and the two run again in that order.
+  logic         undecided_valid;
+  request_t     undecided_request;
+  int unsigned  undecided_id;
+  logic         undecided_fill_taken;
+  fill_job_t    undecided_fill;
+  logic [1:0]   order_shown;
+  logic [25:0]  saved_tag [SETS][WAYS];
+  logic [1:0]   saved_state [SETS][WAYS];
+  logic [2:0]   saved_plru [SETS];
+  logic         saved_buffer_valid;
+  logic [5:0]   saved_buffer_set;
+  logic         saved_dirty;
+  logic [31:0]  saved_count [COUNTERS];
+  logic [511:0] saved_truth [logic [31:0]];
+
+  function automatic void hold_order(request_t request);
+    if (undecided_valid || evict_queue.size() != 0)
+      fail($sformatf("stimulus: free store to %h with an eviction or another free store outstanding",
+                     line_of(request.address)));
+    undecided_valid = 1'b1;
+    undecided_request = request;
+    undecided_id = cycle;
+    undecided_fill_taken = 1'b0;
+    order_shown = '0;
+    saved_tag = model_tag;
+    saved_state = model_state;
+    saved_plru = model_plru;
+    saved_buffer_valid = model_buffer_valid;
+    saved_buffer_set = model_buffer_set;
+    saved_dirty = model_dirty;
+    saved_count = model_count;
+    saved_truth = truth_memory;
+  endfunction
+
+  function automatic void decide_order(logic fill_first);
+    fill_job_t current;
+    response_t entry;
+    logic      hit;
+    undecided_valid = 1'b0;
+    order_shown = fill_first ? 2'b10 : 2'b01;
+    if (trace && fill_first)
+      $display("%0d store %h ordered after the fill", cycle, line_of(undecided_request.address));
+    else if (trace)
+      $display("%0d store %h ordered before the fill", cycle, line_of(undecided_request.address));
+    if (fill_first) begin
+      model_tag = saved_tag;
+      model_state = saved_state;
+      model_plru = saved_plru;
+      model_buffer_valid = saved_buffer_valid;
+      model_buffer_set = saved_buffer_set;
+      model_dirty = saved_dirty;
+      model_count = saved_count;
+      truth_memory = saved_truth;
+      evict_queue.delete();
+      if (undecided_fill_taken) begin
+        current = fill_job;
+        fill_job = undecided_fill;
+        model_fill();
+        fill_job = current;
+      end
+      model_store(undecided_request.address, undecided_request.enables, undecided_request.wdata, hit);
+      foreach (store_queue[i])
+        if (store_queue[i].accepted == undecided_id) begin
+          entry = store_queue[i];
+          entry.hit = hit;
+          store_queue[i] = entry;
+        end
+    end
+
+    // the case file's eviction beats for the other order
+    for (int i = file_evict_queue.size() - 1; i >= 0; i--)
+      if (file_evict_queue[i].order != 0 && (file_evict_queue[i].order & order_shown) == 0)
+        file_evict_queue.delete(i);
+  endfunction
+
+  // Before the checks of each edge. A response that the store-first model does not give, or an
+  // eviction that it does not expect, puts the fill first once its beat 0 has been taken.
+  function automatic void show_order();
+    if (!undecided_valid)
+      return;
+    if (req_valid && req_ready && rst_n)
+      fail("stimulus: request accepted before the order of a free store and its fill was shown");
+    if (st_valid && store_queue.size() != 0 && store_queue[0].accepted == undecided_id)
+      decide_order(undecided_fill_taken && st_miss == store_queue[0].hit);
+    else if (evict_valid)
+      decide_order(undecided_fill_taken && (evict_queue.size() == 0 || evict_addr != evict_queue[0].line));
+    if (!undecided_valid || !(fill_valid && fill_ready && fill_phase == FILL_BEAT0))
+      return;
+    if (undecided_fill_taken || set_of_line(fill_job.line) != set_of_line(line_of(undecided_request.address)))
+      fail($sformatf("stimulus: fill of %h taken before the order of a free store was shown", fill_job.line));
+    undecided_fill_taken = 1'b1;
+    undecided_fill = fill_job;
+  endfunction
+
+  // an op of the case file for the order that the bank did not show
+  function automatic bit other_order(logic [1:0] order);
+    return order_shown != 0 && order != 0 && (order & order_shown) == 0;
   endfunction
 
   function automatic void check_file_expectation(string kind, response_t entry, logic miss,
@@ -1142,6 +1246,7 @@ module makalu_l1d_tb;
 
     // handshakes at the coming edge
     if (clk_checks_on) begin
+      show_order();
       check_loads();
       check_stores();
       check_evictions();
@@ -1223,6 +1328,8 @@ module makalu_l1d_tb;
     evict_queue.delete();
     replay_queue.delete();
     either_lines.delete();
+    undecided_valid = 1'b0;
+    order_shown = '0;
     for (int s = 0; s < SETS; s++) begin
       set_outstanding[s] = 0;
       either_pending[s] = 0;
@@ -1721,6 +1828,7 @@ module makalu_l1d_tb;
           for (int i = 0; i < (OP_BITS - 16) / 8 && op[16+8*i +: 8] != 0; i++)
             name = $sformatf("%s%c", name, op[16+8*i +: 8]);
           begin_case(name);
+          order_shown = '0;
         end
         OP_LOAD, OP_STORE: begin
           request = '0;
@@ -1733,7 +1841,11 @@ module makalu_l1d_tb;
           request.file_data = op[343:216];
           request.timing = op[359:352];
           request.timing_cycles = op[367:360];
-          issue_queue.push_back(request);
+          request.order = op[10:8];
+          if (order_shown == 0 && request.order[1:0] != 0)
+            fail($sformatf("stimulus: request of one order at line %0d before the bank showed it", index));
+          if (!other_order(request.order[1:0]))
+            issue_queue.push_back(request);
         end
         OP_FILL:
           push_fill(op[71:40], op[353:352], int'(op[23:16]), int'(op[31:24]), op[8+FILL_HOLD], op[8+FILL_EARLY],
@@ -1742,7 +1854,9 @@ module makalu_l1d_tb;
           beat.line = op[71:40];
           beat.beat = op[16];
           beat.data = op[343:88];
-          file_evict_queue.push_back(beat);
+          beat.order = op[9:8];
+          if (!other_order(beat.order))
+            file_evict_queue.push_back(beat);
         end
         OP_WAIT:
           wait_cycles(int'(op[31:16]));

@@ -71,6 +71,11 @@ package makalu_tb_pkg;
   localparam logic [1:0] EXPECT_EITHER = 2'd2;
   localparam logic [1:0] EXPECT_BENCH = 2'd3;
 
+  // order flags of loads, stores and eviction beats in case files
+  localparam int ORDER_STORE_FIRST = 0;
+  localparam int ORDER_FILL_FIRST = 1;
+  localparam int ORDER_FREE = 2;
+
   // flags of register reads in case files
   localparam int READ_BASELINE = 0;
   localparam int READ_DELTA = 1;
@@ -86,6 +91,7 @@ package makalu_tb_pkg;
     logic [127:0] file_data;
     logic [7:0]   timing;
     logic [7:0]   timing_cycles;
+    logic [2:0]   order;
   } request_t;
 
   typedef struct packed {
@@ -113,6 +119,7 @@ package makalu_tb_pkg;
     logic [31:0]  line;
     logic         beat;
     logic [255:0] data;
+    logic [1:0]   order;
   } evict_beat_t;
 
   typedef struct packed {

@@ -58,7 +58,7 @@
    int          counter_count = 0;
    int unsigned seed;
    bit          ways_stress;
-@@ -244,6 +246,24 @@
+@@ -244,6 +246,25 @@
    bit           store_fetch = 1'b0;
    int           fetch_latency = 0;
  
@@ -79,11 +79,12 @@
 +  request_t     store_replays[$];
 +  logic [31:0]  missed_lines[$];
 +  logic [1:0]   missed_chunks[$];
++  logic [31:0]  opening_victims[int unsigned];
 +
    // A store whose order against a fill is free stays undecided until the bank shows the order. An
    // eviction or the store's response puts the store first, and the fill's last beat puts the fill first.
    logic         free_order = 1'b0;
-@@ -704,6 +724,12 @@
+@@ -704,6 +725,12 @@
        group_off_write_back();
        return STORE_HIT;
      end
@@ -96,7 +97,19 @@
      index = record_index(line);
      if (index >= 0) begin
        merge_held(index, chunk, enables, wdata);
-@@ -761,8 +787,9 @@
+@@ -745,7 +772,11 @@
+     store_decision_t decision;
+     response_t       entry;
+     int              position;
++    int              evictions;
++    evictions = evict_queue.size();
+     decision = model_store_final(request.address, request.enables, request.wdata, retry);
++    if (eco1 && decision == STORE_OPEN_FULL && evict_queue.size() > evictions)
++      opening_victims[id] = evict_queue[$].line;
+     position = find_response(store_queue, id);
+     if (position < 0) begin
+       fail($sformatf("model: store %h accepted in cycle %0d is not outstanding", line_of(request.address), id));
+@@ -761,8 +792,9 @@
      end
      entry.deferred = (decision == STORE_WAIT);
      entry.hit = (decision == STORE_HIT);
@@ -107,7 +120,7 @@
        STORE_OPEN: entry.answer_cycle = 4'd3;
        default: entry.answer_cycle = 4'd0;
      endcase
-@@ -823,7 +850,26 @@
+@@ -823,7 +855,39 @@
    endfunction
  
    function automatic bit holding_requests();
@@ -132,10 +145,23 @@
 +      decide_waiting();
 +      waiting_released = 1'b0;
 +    end
++  endfunction
++
++  // A store whose victim is on the eviction port has already picked its way, so from then on a
++  // change of CTRL[3] no longer changes how it is answered.
++  function automatic void mark_opening_started(logic [31:0] victim);
++    response_t entry;
++    foreach (store_queue[i])
++      if (opening_victims.exists(store_queue[i].accepted) && opening_victims[store_queue[i].accepted] == victim) begin
++        opening_victims.delete(store_queue[i].accepted);
++        entry = store_queue[i];
++        entry.setting_dependent = 1'b0;
++        store_queue[i] = entry;
++      end
    endfunction
  
    // A fill taken while the store is undecided goes into the model after the decision, in the order
-@@ -944,6 +990,11 @@
+@@ -944,6 +1008,11 @@
    function automatic void check_request_timing(request_t request);
      int unsigned elapsed;
      string       reference;
@@ -147,7 +173,7 @@
      case (request.timing)
        TIMING_AFTER_BEAT0: begin
          elapsed = cycle - beat0_cycle;
-@@ -979,6 +1030,8 @@
+@@ -979,6 +1048,8 @@
      check_request_timing(request);
      last_accept_cycle = cycle;
      head_offered = 1'b0;
@@ -156,7 +182,7 @@
      behind = holding_requests() || (final_drop && waiting_released);
      entry = '0;
      entry.either = in_window(line) && !behind;
-@@ -998,6 +1051,10 @@
+@@ -998,6 +1069,10 @@
        fail($sformatf("stimulus: request to line %h while a fill to its set is open", line));
      if (!entry.either && either_line_pending(line))
        fail($sformatf("stimulus: request to line %h behind an unresolved store", line));
@@ -167,7 +193,7 @@
      if (enables_settle != 0) begin
        mark_uncertain(COUNT_BUFFER_LOADS);
        mark_uncertain(COUNT_WRITEBACKS);
-@@ -1165,6 +1222,10 @@
+@@ -1165,6 +1240,10 @@
      end
      if (free_store_valid && store_queue[0].accepted == free_store_id)
        resolve_free_store(1'b0);
@@ -178,7 +204,16 @@
      entry = store_queue[0];
      if (entry.deferred) begin
        fail($sformatf("store %h.%0d answered before it could be decided", entry.line, entry.chunk));
-@@ -1350,6 +1411,10 @@
+@@ -1238,6 +1317,8 @@
+     expected = evict_queue[0];
+     if (evict_addr != expected.line)
+       fail($sformatf("evict_addr %h, expected %h", evict_addr, expected.line));
++    if (eco1)
++      mark_opening_started(evict_addr);
+     if (evict_last != evict_beat)
+       fail($sformatf("evict_last %0d on beat %0d of %h", evict_last, evict_beat, expected.line));
+     if (evict_data != expected.data[256*evict_beat +: 256])
+@@ -1350,6 +1431,10 @@
        if (free_store_valid)
          resolve_free_store(1'b1);
        waiting_released = 1'b0;
@@ -189,7 +224,7 @@
        total_fills += !fill_job.tail;
        fill_opened = 1'b0;
        window_active = 1'b0;
-@@ -1464,6 +1529,11 @@
+@@ -1464,6 +1549,11 @@
    function automatic void request_fill(response_t entry, logic write);
      fill_job_t job;
      request_t  replay;
@@ -201,7 +236,7 @@
      // the final drop performs the store, and the core must fetch the line with ownership
      if (final_drop && write) begin
        if (ownership_fill_pending(entry.line))
-@@ -1501,6 +1571,61 @@
+@@ -1501,6 +1591,61 @@
      replay_queue.push_back(replay);
    endfunction
  
@@ -263,7 +298,7 @@
    // random traffic
  
    function automatic logic [31:0] pool_line(int set_pick, int tag_pick);
-@@ -1542,7 +1667,7 @@
+@@ -1542,7 +1687,7 @@
        if (!line_has_fill(line) && !set_blocked(set_of_line(line))) begin
          request = replay_queue[i];
          replay_queue.delete(i);
@@ -272,7 +307,7 @@
          return;
        end
      end
-@@ -1558,7 +1683,7 @@
+@@ -1558,7 +1703,7 @@
        for (int i = 0; i < pool_set_count; i++)
          if (pool_sets[i] == model_buffer_set) begin
            line = pool_line(i, random_below(pool_tag_count));
@@ -281,7 +316,7 @@
            return;
          end
      end
-@@ -1566,7 +1691,7 @@
+@@ -1566,7 +1711,7 @@
        set_pick = random_below(pool_set_count);
        if (!set_blocked(pool_sets[set_pick])) begin
          line = pool_line(set_pick, random_below(pool_tag_count));
@@ -290,7 +325,7 @@
          return;
        end
      end
-@@ -1601,6 +1726,17 @@
+@@ -1601,6 +1746,17 @@
      logic reset_now;
      reset_now = !rst_n;
  
@@ -308,7 +343,7 @@
      // readiness
      if (clk_checks_on) begin
        if (reset_now && req_ready)
-@@ -1698,13 +1834,19 @@
+@@ -1698,13 +1854,19 @@
      end
  
      // next inputs
@@ -329,15 +364,16 @@
          fail($sformatf("stimulus: request to %h offered outside the gap between two fill beats",
                         line_of(issue_queue[0].address)));
        head_offered = 1'b1;
-@@ -1749,6 +1891,7 @@
+@@ -1749,6 +1911,8 @@
      quiet_cycles = 0;
      window_active = 1'b0;
      window_victim_valid = 1'b0;
 +    behind_fill = 1'b0;
++    opening_victims.delete();
  
      // the L2 keeps offering what it has not handed over, so a second beat arrives alone and is dropped
      if (fill_phase == FILL_GAP || fill_phase == FILL_BEAT1) begin
-@@ -1784,10 +1927,10 @@
+@@ -1784,10 +1948,10 @@
      read_expect = '0;
      read_mask = '1;
      if (address == REGISTER_ID) begin
@@ -350,7 +386,7 @@
      end else if (address == REGISTER_STATUS) begin
        read_expect = {31'd0, init_done_seen && rst_n};
        read_mask = '0;
-@@ -1834,7 +1977,9 @@
+@@ -1834,7 +1998,9 @@
    function automatic void finish_register_write();
      if (axi_job.address != REGISTER_CTRL || !axi_job.strobes[0] || axi_bresp != RESP_OKAY)
        return;
@@ -361,7 +397,7 @@
      if (model_count_enable != ctrl_value[2])
        count_enable_settle = 16;
      model_group_enable = ctrl_value[0];
-@@ -1928,6 +2073,8 @@
+@@ -1928,6 +2094,8 @@
      end
      if (aw_fire || w_fire)
        b_samples = 0;
@@ -370,7 +406,7 @@
      if (trace && (aw_fire || w_fire || ar_fire))
        $display("%0d register %s%s%s %h", cycle, aw_fire ? "address " : "", w_fire ? "data " : "",
                 ar_fire ? "read " : "", axi_job.address);
-@@ -1959,6 +2106,8 @@
+@@ -1959,6 +2127,8 @@
        if (!ctrl_value[2] || (ctrl_write_in_flight && !axi_job.data[2]))
          count_enable_settle = 16;
        ctrl_value = 32'h7;
@@ -379,7 +415,7 @@
        model_group_enable = 1'b1;
        model_bypass_enable = 1'b1;
        model_count_enable = 1'b1;
-@@ -1985,6 +2134,10 @@
+@@ -1985,6 +2155,10 @@
      drive_awaddr = drive_awvalid ? axi_job.address : 12'(random32());
      drive_wdata = drive_wvalid ? axi_job.data : random32();
      drive_wstrb = drive_wvalid ? axi_job.strobes : 4'(random32());
@@ -390,7 +426,7 @@
      drive_araddr = drive_arvalid ? axi_job.address : 12'(random32());
      drive_awprot = 3'(random32());
      drive_arprot = 3'(random32());
-@@ -2066,7 +2219,8 @@
+@@ -2066,7 +2240,8 @@
      int n;
      n = 0;
      while (issue_queue.size() != 0 || drive_req_valid || quiet_cycles < cycles || axi_busy ||
@@ -400,7 +436,7 @@
        step();
        if (++n > limit) begin
          fail($sformatf("bank not quiet after %0d cycles", limit));
-@@ -2300,7 +2454,7 @@
+@@ -2300,7 +2475,7 @@
            job.expect_response = op[345:344];
            job.expect_data = op[247:216];
            job.mask = op[383:352];
@@ -409,7 +445,7 @@
            axi_queue.push_back(job);
          end
          OP_AXI_SYNC:
-@@ -2368,23 +2522,302 @@
+@@ -2368,23 +2543,302 @@
      if (backpressure)
        request_percent = 65;
      start_up();
@@ -714,7 +750,7 @@
    endtask
  
    // core reset in mid-traffic with a request offered in the reset cycle and after it
-@@ -2564,6 +2997,34 @@
+@@ -2564,6 +3018,34 @@
      random_traffic = 1'b0;
      wait_quiet(8);
      read_counters();
@@ -749,7 +785,7 @@
    endtask
  
    task automatic reg_reset_pulse(int low_cycles);
-@@ -2636,6 +3097,56 @@
+@@ -2636,6 +3118,56 @@
      random_traffic = 1'b0;
      wait_quiet(8);
      read_counters();
@@ -806,7 +842,7 @@
    endtask
  
    // each enable changed over AXI while the set buffer is dirty, with traffic running
-@@ -2769,6 +3280,47 @@
+@@ -2769,6 +3301,47 @@
      read_counters();
      if (final_drop)
        run_store_miss_stream();
@@ -854,7 +890,7 @@
    endtask
  
    // A unit-stride store stream gives a bank four stores to a new line every 16 cycles. Each line
-@@ -2820,9 +3372,11 @@
+@@ -2820,9 +3393,11 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("max_errors=%d", max_errors));
      ways_stress = $test$plusargs("ways_stress");
@@ -867,7 +903,7 @@
      counter_count = final_drop ? COUNTERS : COUNTERS - 1;
      trace = $test$plusargs("trace");
      random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ 32'(test_name.len());
-@@ -2962,7 +3516,7 @@
+@@ -2962,7 +3537,7 @@
    // main
    initial begin
      wait (bench_ready);
@@ -876,7 +912,7 @@
      case (test_name)
        "directed": run_directed();
        "random": run_random();
-@@ -2971,6 +3525,7 @@
+@@ -2971,6 +3546,7 @@
        "enables": run_enables();
        "registers": run_registers();
        "workload": run_workload();

@@ -116,9 +116,13 @@ Other open items:
   reserved, so the queue is never full), and the row read register's capture in reset (the
   register is read only in the cycle after a capture that follows a macro read, so any
   other capture is overwritten first).
-- The directed case `change_before_fill_victim` checks the order that the design uses for a
-  store accepted one cycle before a fill's first beat, where the interface document lets
-  the two fall either way. A design that ordered the fill first would fail it.
+- The directed case `change_before_fill_victim` accepts either order of a store accepted one
+  cycle before a fill's first beat, as the interface document allows. The testbench takes the
+  order from the store's response, or from an eviction that comes first, and holds the bank
+  to that order. With the store first the fill evicts the other way's M line with its bytes
+  and X stays in M. With the fill first X is dropped without an eviction and the store
+  misses. The case file gives the later loads and evictions for each order. The design takes
+  the store first in this case, so the fill-first expectations do not run in the regression.
 - The Murphi models leave out parts of each revision, listed in
   [model/murphi/README.rst](model/murphi/README.rst). One final-drop rule (a stale fill is
   dropped before a store to its line is decided) rests on a case worked by hand, since no
