@@ -493,6 +493,11 @@ puts $report "  [join $touched "\n  "]"
 set touched_file [open $::env(RESULTS_DIR)/5_3_eco1_nets.txt w]
 puts $touched_file [join $touched \n]
 close $touched_file
+set cells_file [open $::env(RESULTS_DIR)/5_3_eco1_cells.txt w]
+foreach cell $eco_new_cells {
+  puts $cells_file [$cell getName]
+}
+close $cells_file
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco1.odb

@@ -80,6 +80,73 @@ proc hold_net {net} {
   }
 }
 
+# Wiring on M1 and M2, and the vias that land on them, may run over the filler sites that the
+# new cells took, whose own shapes on those layers (pins and obstructions) the held wiring
+# would then short. Such a net is routed again instead of held. The new cells' boxes, 50 nm
+# larger on each side, are binned in 5 um squares so that each shape checks a few boxes.
+proc load_new_cells {} {
+  global new_cell_bins
+  set new_cell_bins {}
+  set block [ord::get_db_block]
+  foreach name [split [string trim [read [open $::env(RESULTS_DIR)/5_3_eco1_cells.txt]]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_route: new cell $name is not in the block"
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - 50}] [expr {[$box yMin] - 50}] [expr {[$box xMax] + 50}] [expr {[$box yMax] + 50}]]
+    lassign $area x1 y1 x2 y2
+    for {set bx [expr {$x1 / 5000}]} {$bx <= $x2 / 5000} {incr bx} {
+      for {set by [expr {$y1 / 5000}]} {$by <= $y2 / 5000} {incr by} {
+        dict lappend new_cell_bins "$bx,$by" $area
+      }
+    }
+  }
+}
+
+proc crosses_new_cell {net} {
+  global new_cell_bins
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ne "M1" && $layer ne "M2"} {
+        continue
+      }
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set bx [expr {$x1 / 5000}]} {$bx <= $x2 / 5000} {incr bx} {
+        for {set by [expr {$y1 / 5000}]} {$by <= $y2 / 5000} {incr by} {
+          if {![dict exists $new_cell_bins "$bx,$by"]} {
+            continue
+          }
+          foreach area [dict get $new_cell_bins "$bx,$by"] {
+            lassign $area a1 b1 a2 b2
+            if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # DEF wiring of one net into a new dbWire, in the way the DEF reader encodes it
 proc encode_net {net text} {
   set tech [ord::get_db_tech]
@@ -139,55 +206,45 @@ proc encode_net {net text} {
   $encoder end
 }
 
-# Router DRC markers in the touched areas (the pins of each touched net and 2 um around
-# them). A check of the whole die took over 30 GB.
-set skipped_areas 0
-proc touched_area_markers {nets label} {
-  set boxes {}
+# Corner spacing markers of the router's checker between routed and held wiring, in
+# 50 um tiles (about 15 s and 10 GB each) over the routed nets' new wiring. A check of the
+# whole die at once took over 30 GB.
+proc corner_pairs {nets label} {
+  set tiles {}
   foreach net $nets {
-    set xs {}
-    set ys {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set pin_box [$term getBBox]
-      lappend xs [$pin_box xMin] [$pin_box xMax]
-      lappend ys [$pin_box yMin] [$pin_box yMax]
-    }
-    if {[llength $xs] < 4} {
+    if {[$net getWire] eq "NULL"} {
       continue
     }
-    # A clock leaf or scan enable net spans too much of the die for the checker's memory.
-    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 60000
-        || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > 60000} {
-      incr ::skipped_areas
-      continue
-    }
-    set box [list [expr {[tcl::mathfunc::min {*}$xs] - 2000}] [expr {[tcl::mathfunc::min {*}$ys] - 2000}] \
-      [expr {[tcl::mathfunc::max {*}$xs] + 2000}] [expr {[tcl::mathfunc::max {*}$ys] + 2000}]]
-    set merged 0
-    for {set i 0} {$i < [llength $boxes]} {incr i} {
-      lassign [lindex $boxes $i] x1 y1 x2 y2
-      lassign $box a1 b1 a2 b2
-      if {$a1 <= $x2 && $a2 >= $x1 && $b1 <= $y2 && $b2 >= $y1} {
-        lset boxes $i [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] \
-          [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
-        set merged 1
-        break
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        for {set tx [expr {[$shape xMin] / 50000}]} {$tx <= [$shape xMax] / 50000} {incr tx} {
+          for {set ty [expr {[$shape yMin] / 50000}]} {$ty <= [$shape yMax] / 50000} {incr ty} {
+            dict set tiles "$tx $ty" 1
+          }
+        }
       }
     }
-    if {!$merged} {
-      lappend boxes $box
-    }
   }
-  set markers 0
+  set pairs {}
   set index 0
-  foreach box $boxes {
+  foreach tile [dict keys $tiles] {
+    lassign $tile tx ty
+    set box [list [expr {$tx * 50000 - 1000}] [expr {$ty * 50000 - 1000}] \
+      [expr {($tx + 1) * 50000 + 1000}] [expr {($ty + 1) * 50000 + 1000}]]
     set report $::work/eco_drc_${label}_$index.rpt
     drt::check_drc -box $box -output_file $report
-    incr markers [regexp -all {violation type} [read [open $report]]]
+    foreach {match first second} [regexp -all -inline {violation type: Corner Spacing\s+srcs: net:(\S+) net:(\S+)} [read [open $report]]] {
+      lappend pairs [list $first $second]
+    }
     incr index
   }
-  puts "eco_route: router DRC markers $label, in [llength $boxes] touched areas: $markers ($::skipped_areas nets over 60 um left out)"
-  return $markers
+  puts "eco_route: corner spacing markers in [dict size $tiles] tiles, $label: [llength $pairs]"
+  return $pairs
 }
 
 proc read_input_def {} {
@@ -202,19 +259,6 @@ proc read_input_def {} {
   set_routing_layers -signal M2-M7
 }
 
-# Markers that the checker already finds in the touched areas without the new wiring. The
-# flow's own route has some (5 in one area of the test ECO, in 5_2_route.odb too), which
-# its router never reported.
-if {$stage eq "baseline"} {
-  read_input_def
-  set nets {}
-  foreach name $touched {
-    lappend nets [[ord::get_db_block] findNet $name]
-  }
-  touched_area_markers $nets before
-  exit
-}
-
 if {$stage eq "scratch"} {
   # scratch session from the DEF
   read_input_def
@@ -226,15 +270,25 @@ if {$stage eq "scratch"} {
   foreach name $touched {
     dict set routed $name 1
   }
+  load_new_cells
   set held 0
+  set cleared {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed [$net getName]]} {
+      continue
+    }
+    if {[crosses_new_cell $net]} {
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared [$net getName]
       continue
     }
     hold_net $net
     incr held
   }
-  puts "eco_route: $held nets held as special wiring"
+  set list [open $work/eco_cleared.txt w]
+  puts $list [join $cleared \n]
+  close $list
+  puts "eco_route: $held nets held as special wiring, [llength $cleared] over the new cells routed again"
   step hold
 
   # Global routing skips special nets, so it gives guides to the touched nets alone.
@@ -273,8 +327,42 @@ proc unroute {names} {
 # The route runs in a scratch session read from the DEF, with every other net held as
 # special wiring. Held that way on the database itself, the router's write-back crashed
 # (signal 11 in dbITerm::setAccessPoint). A held net cannot give way, so a violation that
-# the router leaves against one puts that net among the routed ones for another try.
+# the router leaves against one puts that net among the routed ones for another try. The
+# router also does not hold its wiring to the corner spacing rule against held wiring,
+# which sign-off's routing check does, so after each splice a held net with a corner
+# spacing marker against a routed one is routed again as well.
+proc read_routes {names} {
+  set routing {}
+  foreach name $names {
+    dict set routing $name ""
+  }
+  set file [open $::work/eco_routed.def]
+  set in_nets 0
+  set current ""
+  while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    set text [string trimleft $line]
+    if {[string match "- *" $text]} {
+      set name [lindex [split $text " "] 1]
+      set current [expr {[dict exists $routing $name] ? $name : ""}]
+    }
+    if {$current ne ""} {
+      dict append routing $current " $text"
+    }
+  }
+  close $file
+  return $routing
+}
+
 set neighbours {}
+set cleared {}
+set corner_nets {}
 for {set attempt 1} {1} {incr attempt} {
   set touched_nets [unroute $touched]
   set list [open $work/eco_nets.txt w]
@@ -283,70 +371,79 @@ for {set attempt 1} {1} {incr attempt} {
   write_def $work/eco_input.def
   step write_input_def
 
-  if {$attempt == 1} {
-    exec env ECO_STAGE=baseline ECO_NETS=$work/eco_nets.txt openroad -no_init -exit [info script] >& $work/eco_baseline.log
-    step drc_before
-  }
-
-  if {![catch {exec env ECO_STAGE=scratch ECO_NETS=$work/eco_nets.txt openroad -no_init -exit [info script] >& $work/eco_scratch.log}]} {
-    step scratch_route
-    break
-  }
-  set added {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read [open $work/eco_route_drc.rpt]]] {
-    if {[lsearch -exact $touched $name] < 0 && [lsearch -exact $added $name] < 0} {
-      lappend added $name
+  if {[catch {exec env ECO_STAGE=scratch ECO_NETS=$work/eco_nets.txt openroad -no_init -exit [info script] >& $work/eco_scratch.log}]} {
+    set added {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read [open $work/eco_route_drc.rpt]]] {
+      if {[lsearch -exact $touched $name] < 0 && [lsearch -exact $added $name] < 0} {
+        lappend added $name
+      }
     }
-  }
-  if {![llength $added] || $attempt == 3} {
-    error "eco_route: router violations remain after $attempt tries, see $work/eco_route_drc.rpt"
-  }
-  puts "eco_route: try $attempt left violations against held nets [join $added {, }], which are routed again too"
-  lappend neighbours {*}$added
-  lappend touched {*}$added
-  step scratch_route
-}
-
-# routing statements of the touched nets
-set routing {}
-foreach name $touched {
-  dict set routing $name ""
-}
-set file [open $work/eco_routed.def]
-set in_nets 0
-set current ""
-while {[gets $file line] >= 0} {
-  if {!$in_nets} {
-    set in_nets [string match "NETS *" $line]
+    if {![llength $added] || $attempt == 4} {
+      error "eco_route: router violations remain after $attempt tries, see $work/eco_route_drc.rpt"
+    }
+    puts "eco_route: try $attempt left violations against held nets [join $added {, }], which are routed again too"
+    lappend neighbours {*}$added
+    lappend touched {*}$added
+    step scratch_route
     continue
   }
-  if {[string match "END NETS*" $line]} {
+  step scratch_route
+
+  # nets whose wiring ran over the new cells, routed again in the scratch session
+  set over {}
+  foreach name [split [string trim [read [open $work/eco_cleared.txt]]] \n] {
+    if {$name ne "" && [lsearch -exact $touched $name] < 0} {
+      lappend over $name
+    }
+  }
+  lappend cleared {*}$over
+  lappend touched {*}$over
+  lappend touched_nets {*}[unroute $over]
+  puts "eco_route: [llength $over] nets that ran over the new cells were routed again"
+
+  # touched wiring into the database
+  set routing [read_routes $touched]
+  set spliced 0
+  foreach net $touched_nets {
+    set text [dict get $routing [$net getName]]
+    if {[string first "+ ROUTED" $text] >= 0} {
+      encode_net $net $text
+      incr spliced
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "eco_route: net [$net getName] has pins but no route"
+    }
+  }
+  puts "eco_route: $spliced of [llength $touched_nets] touched nets routed"
+  step splice
+
+  # corner spacing between routed and held wiring
+  set added {}
+  set corner_markers 0
+  foreach pair [corner_pairs $touched_nets "try_$attempt"] {
+    lassign $pair first second
+    set first_routed [expr {[lsearch -exact $touched $first] >= 0}]
+    set second_routed [expr {[lsearch -exact $touched $second] >= 0}]
+    if {$first_routed != $second_routed} {
+      incr corner_markers
+    }
+    if {$first_routed && !$second_routed && [lsearch -exact $added $second] < 0} {
+      lappend added $second
+    } elseif {$second_routed && !$first_routed && [lsearch -exact $added $first] < 0} {
+      lappend added $first
+    }
+  }
+  step drc_after
+  if {![llength $added]} {
     break
   }
-  set text [string trimleft $line]
-  if {[string match "- *" $text]} {
-    set name [lindex [split $text " "] 1]
-    set current [expr {[dict exists $routing $name] ? $name : ""}]
+  if {$attempt == 4} {
+    utl::warn FLW 964 "Corner spacing markers against held nets remain after $attempt tries: [join $added {, }]"
+    break
   }
-  if {$current ne ""} {
-    dict append routing $current " $text"
-  }
+  puts "eco_route: try $attempt left corner spacing markers against held nets [join $added {, }], which are routed again too"
+  lappend corner_nets {*}$added
+  lappend touched {*}$added
 }
-close $file
-
-# touched wiring into the database
-set spliced 0
-foreach net $touched_nets {
-  set text [dict get $routing [$net getName]]
-  if {[string first "+ ROUTED" $text] >= 0} {
-    encode_net $net $text
-    incr spliced
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    error "eco_route: net [$net getName] has pins but no route"
-  }
-}
-puts "eco_route: $spliced of [llength $touched_nets] touched nets routed"
-step splice
 
 # fill and supplies
 if {[info exists ::env(FILL_CELLS)]} {
@@ -364,25 +461,17 @@ check_placement -verbose
 check_antennas -report_file $work/eco_antennas.txt
 step placement_antennas
 
-regexp {touched areas: (\d+)} [exec grep "router DRC markers" $work/eco_baseline.log] -> markers_before
-set markers_after [touched_area_markers $touched_nets after]
-step drc_after
-
-# The router's own checker skips some rules (corner spacing, end of line) that this check
-# applies, and skips them against fixed special shapes, so a rise is reported for a look
-# at eco_drc_after_*.rpt. The test ECO's AND2 input got one corner spacing marker there.
-if {$markers_after > $markers_before} {
-  utl::warn FLW 963 "Router DRC markers in the touched areas rose from $markers_before to $markers_after."
-}
 write_db $::env(RESULTS_DIR)/5_4_routed.odb
 step write_db
 
 set report [open $::env(REPORTS_DIR)/5_4_eco1_route.txt w]
 puts $report "touched nets: [llength $touched_nets], routed again: $spliced, every other net held"
 puts $report "held nets routed again after a router violation against them: [llength $neighbours] [join $neighbours { }]"
+puts $report "nets routed again because their wiring ran over a new cell: [llength $cleared] [join $cleared { }]"
+puts $report "held nets routed again after a corner spacing marker against them: [llength $corner_nets] [join $corner_nets { }]"
 if {![catch {exec grep -E "nets held|optimization iteration|Total wire length|violations" $work/eco_scratch.log} lines]} {
   puts $report [string trim $lines]
 }
-puts $report "router DRC markers in the touched areas: $markers_before before, $markers_after after"
+puts $report "corner spacing markers between routed and held wiring after the last try: $corner_markers"
 puts $report [format "wall time %.0f s" [expr {[clock milliseconds] / 1000.0 - $::start}]]
 close $report

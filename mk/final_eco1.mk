@@ -125,7 +125,7 @@ $(ECO1_STAMPS)/eco.hash: $(ECO1_STAMPS)/route.done FORCE
 	$(call eco1_hash,$(ECO1_STAMPS)/route.hash $(ECO_INPUTS) flow/config.mk)
 
 $(ECO1_STAMPS)/final.hash: $(ECO1_STAMPS)/eco.done FORCE
-	$(call eco1_hash,$(ECO1_STAMPS)/eco.hash $(FINAL_INPUTS) flow/config.mk)
+	$(call eco1_hash,$(ECO1_STAMPS)/eco.hash $(FINAL_INPUTS) flow/eco1_picture.tcl flow/config.mk)
 
 # netlist change and placement of the new cells
 $(ECO1_STAMPS)/netlist.done: $(ECO1_STAMPS)/netlist.hash
@@ -160,11 +160,13 @@ $(ECO1_STAMPS)/eco.done: $(ECO1_STAMPS)/eco.hash
 	cat $(ECO1_REPORTS)/5_5_eco.txt
 	touch $@
 
-# final database with extraction, the GDS, and the summary with its picture
+# final database with extraction, the GDS, the summary with its picture, and the picture
+# with the ECO's cells marked
 $(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.hash
 	$(ECO1_ORFS) do-finish
 	$(ECO1_ORFS) do-gds
 	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_summary.tcl RUN_LOG_NAME_STEM=6_2_final_summary
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_picture.tcl RUN_LOG_NAME_STEM=6_3_eco1_picture
 	touch $@
 
 # hand-off views of the ECO 1 revision, as make views writes them for the base

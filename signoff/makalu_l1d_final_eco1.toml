@@ -21,8 +21,8 @@ gds = "build/flow/results/asap7/makalu_l1d/$flow_variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/makalu_l1d/final/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["merge_disable$_SDFFE_PN0P_", "merge_off$_DFFE_PP_", "regs.data_bits[3]$_DFFE_PP_"]
-reason = "the ECO's three new flops are clock sinks on existing leaves of the tree, and no clock cell is added, moved or removed"
+except = ["merge_disable$_SDFFE_PN0P_", "merge_off$_DFFE_PP_", "regs.data_bits[3]$_DFFE_PP_", "*_gate.gate"]
+reason = "the ECO's three new flops are clock sinks on existing leaves of the tree, and the timing ECO swaps clock gates on the decision paths to their SL twins for setup at the enable, which keeps their footprint and sinks (placement holds their places); no clock cell is added, moved or removed"
 
 # supply
 # The chip's M8 stripes run west to east every 32.4 um for each net (nine of the block's 3.6 um
@@ -201,3 +201,12 @@ max = 60
 
 [[goal]]
 figure = "nets_rerouted"
+
+# hand-off views, written by make views-final-eco1 and committed under views/final_eco1
+[[rebuilt]]
+committed = "views/final_eco1/makalu_l1d.lef"
+built = "build/views/final_eco1/makalu_l1d.lef"
+
+[[rebuilt]]
+committed = "views/final_eco1/makalu_l1d_*.lib"
+built = "build/views/final_eco1/makalu_l1d_*.lib"
