@@ -209,11 +209,12 @@ SPEF             parasitics of the block's nets, for flat timing across the hier
 SDC              constraints of the block in ``func`` and ``shift`` mode
 ===============  ========================================================================
 
-``make views`` writes the base revision's views and ``make views-final`` the final drop's,
-each into its own folder under ``build/views``. Their LEF and Liberty files are committed
-under ``views/base`` and ``views/final``, and each sign-off run holds them equal to the
-ones just built. Each Liberty corner (SS and FF) is written
-in an OpenROAD session of its own, from the functional SDC without its port driving cell,
+``make views`` writes the base revision's views, ``make views-final`` the final drop's and
+``make views-final-eco1`` the ECO 1 revision's, each into its own folder under
+``build/views``. Their LEF and Liberty files are committed under ``views/base``,
+``views/final`` and ``views/final_eco1``, and each sign-off run holds them equal to the
+ones just built. Each Liberty corner (SS and FF) is written in an OpenROAD session of its
+own, from the functional SDC without its port driving cell,
 so that the fast view does not carry slow delays and the driver is not counted twice.
 Every port of the block starts or ends at a flop, so no arc of the Liberty views passes
 through a macro. The macros have a typical view only, derated by 10% in the block's own

@@ -1196,14 +1196,23 @@ Netlist change
 --------------
 
 The change is small enough to be made by a script on the routed database, and no placed
-cell moves. It adds three flops (``CTRL[3]``, the holding flop and ``merge_off``), the
-address decode for ``ID`` and ``CTRL`` reads, the two read data terms, the hold of the copy
-and the gating of the P1 decision. The script finds the gated nets by function: it
-simulates the released netlist and a generic synthesis of the released RTL from the same
-random register states, and takes the nets whose values equal the named RTL signals. Each
-new flop is a scan flop in the chain of its clock, placed next to a neighbour in that
-chain. The threshold-swap timing ECO of the released flow follows. The ECO's run record
-gives the cells, the nets routed again and the timing before and after.
+cell moves. It adds three flops (``CTRL[3]``, the holding flop and ``merge_off``), an input
+buffer for ``axi_wdata[3]``, the address decode for ``ID`` and ``CTRL`` reads, the two read
+data terms, the hold of the copy and the gating of the P1 decision, 41 cells in all. The
+script finds the gated nets by function: it simulates the released netlist and a generic
+synthesis of the released RTL from the same random register states, and takes the nets
+whose values equal the named RTL signals. The netlist shares the two halves of each record
+compare among the held-way, merge and answer logic, so the eight halves are gated where
+they are joined, rather than the four compare results. Each new flop is a scan flop in the
+chain of its clock, placed next to a neighbour in that chain. The crossing from ``CTRL[3]``
+to its ``clk`` copy gets delay cells until hold is met on placement parasitics (five).
+
+The touched nets are routed in a scratch session in which every other net is held as
+special wiring, since a router session on the routed bank reworks all of it (R38). Nets
+whose M1 or M2 wiring runs over a new cell, and held nets with a corner spacing marker
+against new wiring, are routed again as well. The threshold-swap timing ECO of the released
+flow follows. The ECO's run record (eco1-1) gives the cells, the nets routed again and the
+timing before and after.
 
 Tests
 -----
