@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help own-tests test ci ci-tests ci-flow ci-flow-final early
+.PHONY: help own-tests test ci ci-tests ci-tests-eco1 ci-flow ci-flow-final early
 
 help:
 	@echo "make test       own tests, then lock, design, bench, coverage and mutants through signoff"
@@ -29,14 +29,17 @@ test: own-tests
 # gets what the machine has left.
 CI_SIGNOFF_CORES ?= $(shell n=$$(( $$(nproc) - 8 )); echo $$(( n < 2 ? 2 : n )))
 
-# Every revision's tests, one after the other, beside the flows of base and final drop
-# through placement. The patched copies are made first, so no two jobs write them.
+# The tests of base and final drop one after the other, the ECO 1 revision's beside them, and
+# the flows of base and final drop through placement. The patched copies are made first, so
+# no two jobs write them.
 ci: final-src final-eco1-src
-	$(MAKE) -j 3 --output-sync=target ci-tests ci-flow ci-flow-final SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+	$(MAKE) -j 4 --output-sync=target ci-tests ci-tests-eco1 ci-flow ci-flow-final SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 ci-tests:
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory test-final
+
+ci-tests-eco1:
 	$(MAKE) --no-print-directory test-final-eco1
 
 ci-flow: place check-floorplan check-floorplan-fails early
