@@ -98,7 +98,19 @@ ECO1_STAMPS := build/flow/stamps/final_eco1_layout
 ECO1_START := build/flow/results/asap7/makalu_l1d/final
 ECO1_NETLIST_INPUTS := flow/eco1.tcl flow/eco1_locate.py flow/eco1_reference.tcl flow/eco1_patch.v \
 	flow/eco1_patch.tcl flow/eco1_patch_cells.py scripts/netlist.py
+# The route of the ECO: the whole bank again with placement frozen (full, the fallback of review
+# row R38), or the touched nets alone in a scratch session with every other net held (touched,
+# the method of run eco1-1, which leaves corner spacing markers against the held wiring).
+ECO1_ROUTE ?= full
+ifeq ($(ECO1_ROUTE),full)
+ECO1_ROUTE_SCRIPT := flow/eco1_full_route.tcl
+ECO1_ROUTE_INPUTS := flow/eco1_full_route.tcl flow/global_route_layers.tcl
+else ifeq ($(ECO1_ROUTE),touched)
+ECO1_ROUTE_SCRIPT := flow/eco1_route.tcl
 ECO1_ROUTE_INPUTS := flow/eco1_route.tcl
+else
+$(error ECO1_ROUTE is full or touched, not $(ECO1_ROUTE))
+endif
 # the routed drop's nets to gate, named by their RTL signals in the released final drop
 ECO1_SIGNALS := scheduler.store_answer request_stage.request_write \
 	held_lines.request_match[0] held_lines.request_match[1] held_lines.request_match[2] held_lines.request_match[3]
@@ -147,9 +159,9 @@ $(ECO1_STAMPS)/netlist.done: $(ECO1_STAMPS)/netlist.hash
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_3_eco1
 	touch $@
 
-# route of the touched nets
+# route of the ECO-placed bank
 $(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.hash
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=5_4_eco1_route
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO1_ROUTE_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco1_$(ECO1_ROUTE)_route
 	cp $(ECO1_RESULTS)/5_3_start.sdc $(ECO1_RESULTS)/5_route.sdc
 	touch $@
 
