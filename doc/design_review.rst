@@ -355,8 +355,14 @@ tests are bench runs (``+test=``) and the directed cases that the bench announce
        ECO touches more nets, clock leaves and scan among them.
      - serious
      - The cause is read from those runs before the ECO run. If none is found, the
-       ECO-placed database is routed again in full with placement frozen.
-     - the ECO's run record; ``frozen`` in the ECO revision's sign-off
+       ECO-placed database is routed again in full with placement frozen. The cause was
+       found (every router session reruns pin access, track assignment and three passes
+       over every window, and its checker finds markers in the flow's own route), and a
+       route of the touched nets with every other net held as special wiring avoided it,
+       but left 44 corner spacing markers, since the router's checker does not hold that
+       rule against special wiring (run eco1-1). The ECO-placed bank is therefore routed
+       again in full with placement frozen (run eco1-2).
+     - the ECO's run records; ``frozen`` and ``routing`` in the ECO revision's sign-off
    * - R39
      - ECO 1, plan section: the released register block keeps only ``axi_wdata[2:0]``, and
        the pin of bit 3 reaches no cell, so with W taken before AW the new bit could only

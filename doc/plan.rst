@@ -1207,12 +1207,17 @@ they are joined, rather than the four compare results. Each new flop is a scan f
 chain of its clock, placed next to a neighbour in that chain. The crossing from ``CTRL[3]``
 to its ``clk`` copy gets delay cells until hold is met on placement parasitics (five).
 
-The touched nets are routed in a scratch session in which every other net is held as
-special wiring, since a router session on the routed bank reworks all of it (R38). Nets
-whose M1 or M2 wiring runs over a new cell, and held nets with a corner spacing marker
-against new wiring, are routed again as well. The threshold-swap timing ECO of the released
-flow follows. The ECO's run record (eco1-1) gives the cells, the nets routed again and the
-timing before and after.
+The ECO-placed bank is routed again in full, from global routing on, with the flow's layer
+adjustments and router settings and with no cell moved, added or resized by the route (R38).
+A route of the touched nets alone was tried first (run eco1-1): a router session on the
+routed bank reworks all of it, so the touched nets were routed in a scratch session in
+which every other net was held as special wiring. The router's checker does not hold the
+corner spacing rule between its own wiring and special wiring: a marker that the check on
+the routed database finds between a routed and a held net is gone from the same check once
+the held net is made special. That route left 44 corner spacing markers, and releasing the
+held partners as regular nets left router violations against other held nets after 20
+passes (run eco1-2). The threshold-swap timing ECO of the released flow follows the route.
+The run records give the cells, the nets routed again and the timing before and after.
 
 Tests
 -----

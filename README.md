@@ -144,6 +144,11 @@ Other open items:
 - The final drop's bench relied on zero-started variables until its first sign-off run
   found it. The function checks on the RTL start at zero, so only the gate-level runs of
   `signoff` show such a fault.
+- The final drop's stage hashes (`mk/flow.mk`) name its RTL files by absolute path, since
+  its flow is given the patched copy in `build/final/src` that way. A checkout in another
+  folder that reuses a build folder therefore rebuilds the final drop from synthesis, and the
+  ECO 1 revision after it. An empty build folder, or a checkout at the same path, is not
+  affected. Hashing the paths relative to the checkout would rebuild both once.
 - Three mutants survive in both revisions which, by our reasoning, cannot change an output:
   the reset value of one pseudo-LRU bit (every way is touched by its fill or its opening
   store before a victim is chosen), the return queue's full guard (return slots are
