@@ -48,11 +48,11 @@ makalu_l1d_final_eco1,core_area_um2,27789.5
 makalu_l1d_final_eco1,die_area_um2,29115.1
 makalu_l1d_final_eco1,excepted_endpoints,0
 makalu_l1d_final_eco1,exceptions,2
-makalu_l1d_final_eco1,hold_slack_ns,0.000365
+makalu_l1d_final_eco1,hold_slack_ns,0.002434
 makalu_l1d_final_eco1,load_latency_difference,0
 makalu_l1d_final_eco1,period_ns,1.0416
-makalu_l1d_final_eco1,power_mw,83.6124
-makalu_l1d_final_eco1,setup_slack_ns,0.010535
+makalu_l1d_final_eco1,power_mw,83.6014
+makalu_l1d_final_eco1,setup_slack_ns,0.002509
 makalu_l1d_final_eco1,synth_cells,48355
 makalu_l1d_final_eco1,timed_endpoints,44298
-makalu_l1d_final_eco1,wire_length_um,486806
+makalu_l1d_final_eco1,wire_length_um,485953
