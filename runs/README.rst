@@ -34,6 +34,7 @@ grt-6       a09cc7b   global route        +0.4      0         +11.5/+10.0  0    
 signoff-4   a09cc7b   8 passes, ECO, GDS  +9.9      0         +13.8/+2.9   0         0       7,317.7
 signoff-f1  a09cc7b+  8 passes, ECO, GDS  +3.4      0         +7.8/+5.6    0         0       7,670.6
 eco1-1      a09cc7b+  ECO on the route    +10.5     0         +9.1/+0.4    --        44      7,675.4
+eco1-2      a09cc7b+  ECO, full route     +2.5      0         +9.8/+2.4    0         0       7,675.4
 ==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
 
 place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
@@ -41,7 +42,8 @@ place-4 reads -11.8 ps (one endpoint). The DRC figures of route-1 and signoff-1 
 router's count after its first pass, and signoff-2's after its last. The slack of signoff-1 to signoff-4 and signoff-f1 is sign-off's, on
 extracted parasitics, and their hold is given at SS and FF. signoff-f1 is the final drop, the base RTL with ``eco/final/rtl.patch``. eco1-1 is the ECO 1
 revision on signoff-f1's route, and its DRC figure is the count of sign-off's routing check
-(the deck found 15 in its sampled windows). place-1's figures leave out setup paths from
+(the deck found 15 in its sampled windows). eco1-2 is the same ECO with the ECO-placed bank
+routed again in full, placement frozen, in 8 passes. place-1's figures leave out setup paths from
 ``scan_en``, which the flow left free at the 1 ns period; the flow's constraints now cut
 those, since ``scan_en`` is held at 0 in ``func`` and shifts at 10 ns.
 
@@ -81,3 +83,7 @@ Records:
 * ``eco1-1.rst``: the ``CTRL[3]`` merge disable as a functional ECO on the final drop's
   route: the netlist change, why the router reworks a routed bank, the route of the
   touched nets alone, and the sign-off run
+* ``eco1-2.rst``: why the touched-net route left corner spacing markers (the router's
+  checker does not hold that rule against special wiring), a release of the held partners
+  that was stopped, the full route of the ECO-placed bank with placement frozen, and the
+  sign-off of all three revisions

@@ -131,3 +131,9 @@ whole count is likely higher. Three routes were tried, each fixing its predecess
 cause, and the third leaves the rule broken between nets that it routed itself. What was
 not tried is the fallback of review row R38: a full route of the ECO-placed database with
 placement frozen (2 h 48 min on the final drop), which there was no time left to run.
+
+Run eco1-2 corrects one reading above. The markers of the check in 50 um tiles are not
+sign-off's: that check also finds markers in the flow's own route that sign-off's routing
+check does not report, and all 44 of sign-off's markers lie between a routed and a held
+net. The router's checker does not hold the corner spacing rule against special wiring
+(run eco1-2 shows it), which is why the route could not see them.

@@ -22,31 +22,32 @@ The project holds three revisions of the bank. The base revision is the RTL in `
 final drop adds store-miss merging through the patches in `eco/final/`, in the same
 outline, pins, macro placement and grid. The ECO 1 revision adds `CTRL[3]`, a store-miss
 merging disable, to the final drop as a functional ECO on its routed database (patches in
-`eco/final_eco1/`, netlist script `flow/eco1.tcl`). Figures from `signoff run` are on parasitics
+`eco/final_eco1/`, netlist script `flow/eco1.tcl`), with the bank routed again in full and
+no cell moved. Figures from `signoff run` are on parasitics
 extracted from each revision's full route: the base revision in run signoff-4 (RTL
 a09cc7b, flow of a11e9c6, views and records of 008036b), the final drop in run signoff-f1
 (the same RTL with `eco/final/rtl.patch`, flow of 0b6e9b3), and the ECO 1 revision in run
-eco1-1 (the final drop's route with the ECO scripts of fc21489). The ECO 1 revision is not
-signed off: its route leaves corner spacing markers (see "Status").
+eco1-2 (the final drop's placement with the ECO's 41 cells, routed again in full with the
+scripts of ee728d5, signed off at cfa8ae9).
 
-| Target | Specification | Base revision | Final drop | ECO 1 (not signed off) | Run |
+| Target | Specification | Base revision | Final drop | ECO 1 | Run |
 |---|---|---|---|---|---|
-| Clock | 960 MHz (1,041.6 ps), setup at SS 0.63 V 100 C with 5% OCV | met, +9.9 ps at SS (+159.2 ps at TT, +229.0 ps at FF) | met, +3.4 ps at SS (+182.1 ps at TT, +232.4 ps at FF) | met, +10.5 ps at SS (+181.7 ps at TT, +232.1 ps at FF), after 50 threshold swaps | signoff-4, signoff-f1, eco1-1 |
-| Hold | met at SS and FF | met, +13.8 ps at SS and +2.9 ps at FF | met, +7.8 ps at SS and +5.6 ps at FF | met, +9.1 ps at SS and +0.4 ps at FF | signoff-4, signoff-f1, eco1-1 |
-| Size | about 46,000 cells, `WAYS` 3 or 4 | 46,290 cells synthesized with `WAYS` = 4 (36,441 with 3 at the first synthesis), 50,912 after the tree and repair | 48,238 cells synthesized, 52,686 after the tree and repair | 48,355 cells in the resynthesis; the final drop's layout with 41 cells added and 45 resized, none moved | signoff-4, signoff-f1, eco1-1 |
-| Utilization | scan netlist's cell area 44% of the core outside the macros (final drop near 48%) | 43.8% (`scripts/check_floorplan.py`) | 46.22% | equal to the final drop (cells added in filler sites) | place-6, grt-f1, eco1-1 |
-| Outline | 1.5 times wider than tall, die area 29,000 to 29,120 um2 | die 208.98 x 139.32 um (29,115.1 um2), core 205.848 x 135.00 um | equal to the base revision (frozen) | equal to the final drop (frozen with pins, pin order, placement and clock tree) | signoff-4, signoff-f1, eco1-1 |
-| Port registers | within 5% of the period of the clock's mean arrival | met, at most 45.5 ps from the `clk` mean (limit 52.1 ps) | met, at most 40.1 ps | met, at most 41.7 ps | signoff-4, signoff-f1, eco1-1 |
-| Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | 5 and 5 | 5 and 5 | signoff-4, signoff-f1 (workload run), eco1-1 |
-| Throughput | one request a cycle, 16 bytes a cycle | 1,000 accepted and 16,000 load bytes a kilocycle | 1,000 accepted and 16,000 load bytes a kilocycle, 165 store misses a kilocycle | 1,000 accepted and 16,000 load bytes a kilocycle, 165 store misses a kilocycle; 1,000 accepted with merging off | signoff-4, signoff-f1 (workload run), eco1-1 |
-| SLVT share | at most 32% of cells | 4.05% | 3.54% | 3.63% | signoff-4, signoff-f1, eco1-1 |
-| Static IR drop | at most 3% per rail, 4 mW per data macro and 0.6 mW per tag macro | met, 2.27% on VDD and 1.08% on VSS, with sign-off's heavier macro power (see below) | met, 2.27% and 1.07% | met, 2.27% on VDD | signoff-4, signoff-f1, eco1-1 |
-| Slew | Liberty's and the SDC's limit (320 ps) | met, after one threshold swap in the ECO stage | met | met | signoff-4, signoff-f1, eco1-1 |
-| Routing | no router marker | none; the router converged in 8 passes | none; 8 passes | **44 corner spacing markers** (8 on M2, 36 on M3) from the ECO route; 229 nets routed again | signoff-4, signoff-f1, eco1-1 |
-| DRC, LVS | no class of error beyond a stock block's; every pin on its net | clean (DRC on the deck's 59 sampled windows) | clean | **15 corner-to-corner spacing errors** (M2.S.6, M3.S.6) in the deck's 59 sampled windows; LVS clean | signoff-4, signoff-f1, eco1-1 |
-| Bench | every run passes | 9 of 9 runs pass on the RTL and both netlists | 9 of 9 runs pass on the RTL and both netlists | 12 of 12 runs pass on the RTL and both netlists | signoff-4, signoff-f1, eco1-1 |
-| Coverage | 90% of lines and branches | 99.75% of lines, 99.48% of branches | 99.80% of lines, 99.57% of branches | 99.80% of lines, 99.58% of branches | signoff-4, signoff-f1, eco1-1 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | signoff-4, signoff-f1, eco1-1 |
+| Clock | 960 MHz (1,041.6 ps), setup at SS 0.63 V 100 C with 5% OCV | met, +9.9 ps at SS (+159.2 ps at TT, +229.0 ps at FF) | met, +3.4 ps at SS (+182.1 ps at TT, +232.4 ps at FF) | met, +2.5 ps at SS (+166.8 ps at TT, +245.3 ps at FF), after 70 threshold swaps | signoff-4, signoff-f1, eco1-2 |
+| Hold | met at SS and FF | met, +13.8 ps at SS and +2.9 ps at FF | met, +7.8 ps at SS and +5.6 ps at FF | met, +9.8 ps at SS and +2.4 ps at FF | signoff-4, signoff-f1, eco1-2 |
+| Size | about 46,000 cells, `WAYS` 3 or 4 | 46,290 cells synthesized with `WAYS` = 4 (36,441 with 3 at the first synthesis), 50,912 after the tree and repair | 48,238 cells synthesized, 52,686 after the tree and repair | 48,355 cells in the resynthesis; the final drop's layout with 41 cells added and 68 resized, none moved | signoff-4, signoff-f1, eco1-2 |
+| Utilization | scan netlist's cell area 44% of the core outside the macros (final drop near 48%) | 43.8% (`scripts/check_floorplan.py`) | 46.22% | equal to the final drop (cells added in filler sites) | place-6, grt-f1, eco1-2 |
+| Outline | 1.5 times wider than tall, die area 29,000 to 29,120 um2 | die 208.98 x 139.32 um (29,115.1 um2), core 205.848 x 135.00 um | equal to the base revision (frozen) | equal to the final drop (frozen with pins, pin order, placement and clock tree) | signoff-4, signoff-f1, eco1-2 |
+| Port registers | within 5% of the period of the clock's mean arrival | met, at most 45.5 ps from the `clk` mean (limit 52.1 ps) | met, at most 40.1 ps | met, at most 40.0 ps | signoff-4, signoff-f1, eco1-2 |
+| Load latency | at most 5 cycles, equal from array and buffer | 5 and 5 | 5 and 5 | 5 and 5 | signoff-4, signoff-f1 (workload run), eco1-2 |
+| Throughput | one request a cycle, 16 bytes a cycle | 1,000 accepted and 16,000 load bytes a kilocycle | 1,000 accepted and 16,000 load bytes a kilocycle, 165 store misses a kilocycle | 1,000 accepted and 16,000 load bytes a kilocycle, 165 store misses a kilocycle; 1,000 accepted with merging off | signoff-4, signoff-f1 (workload run), eco1-2 |
+| SLVT share | at most 32% of cells | 4.05% | 3.54% | 3.67% | signoff-4, signoff-f1, eco1-2 |
+| Static IR drop | at most 3% per rail, 4 mW per data macro and 0.6 mW per tag macro | met, 2.27% on VDD and 1.08% on VSS, with sign-off's heavier macro power (see below) | met, 2.27% and 1.07% | met, 2.27% and 1.07% | signoff-4, signoff-f1, eco1-2 |
+| Slew | Liberty's and the SDC's limit (320 ps) | met, after one threshold swap in the ECO stage | met | met | signoff-4, signoff-f1, eco1-2 |
+| Routing | no router marker | none; the router converged in 8 passes | none; 8 passes | none; the ECO-placed bank routed again in full in 8 passes, 35,433 nets with changed wiring | signoff-4, signoff-f1, eco1-2 |
+| DRC, LVS | no class of error beyond a stock block's; every pin on its net | clean (DRC on the deck's 59 sampled windows) | clean | clean | signoff-4, signoff-f1, eco1-2 |
+| Bench | every run passes | 9 of 9 runs pass on the RTL and both netlists | 9 of 9 runs pass on the RTL and both netlists | 12 of 12 runs pass on the RTL and both netlists | signoff-4, signoff-f1, eco1-2 |
+| Coverage | 90% of lines and branches | 99.75% of lines, 99.48% of branches | 99.80% of lines, 99.57% of branches | 99.80% of lines, 99.58% of branches | signoff-4, signoff-f1, eco1-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | signoff-4, signoff-f1, eco1-2 |
 
 Power on the workload run is 86.0 mW, 67.5 mW of it in the macros (signoff-4). Sign-off
 charges each macro its Liberty's clock power and leakage (2.7 mW for either size) with the
@@ -90,37 +91,39 @@ passing. Its first sign-off run had failed four random-start gate-level runs. Th
 start also covers. The RTL and the layout did not change.
 
 The base revision and the final drop are signed off, by `make signoff-base` and
-`make signoff-final` runs on the same flow (0b6e9b3), with no pending row of theirs. Since
-then their benches changed only in the base case `change_before_fill_victim` (see below),
-and `make test` and `make test-final` pass on them.
+`make signoff-final` runs on the same flow (0b6e9b3), with no pending row of theirs. Their
+benches changed since then only in the base case `change_before_fill_victim` (see below),
+and both passed sign-off again with it in run eco1-2's `make signoff` and in release 1.1.
 
 **Release 1.0 is commit 5c3a670.** `signoff run --release` gave `SIGNOFF PASS` on both
 configurations there (`makalu_l1d`: 30 passed, `makalu_l1d_final`: 31 passed), with every
 main figure within its recorded value ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
-**The ECO 1 revision is not signed off.** `make signoff-final-eco1 SIGNOFF_ARGS=--record`
-gave `SIGNOFF FAIL makalu_l1d_final_eco1: 28 passed; failed: routing, drc` in run eco1-1
-([runs/eco1-1.rst](runs/eco1-1.rst)). Equivalence of the changed layout with a synthesis of
-the patched RTL, the frozen pins, pin order, outline, placement and clock tree (no cell
-moved, 41 added), timing (+10.5 ps setup at SS, +0.4 ps hold at FF), LVS, IR drop, the
-bench with 12 runs on the RTL and both netlists, coverage, mutants and the own checks pass.
-`make compare-defs` finds its DEF equal to the base's in outline, macros and all 53,516
-supply shapes. The two failures have one cause: the ECO route, which routes only the
-nets that the change touched (229 in the end) with every other net held as special wiring,
-leaves 44 corner spacing markers, and the DRC deck finds 15 corner-to-corner spacing
-errors in its sampled windows. They stand in `signoff/pending`. Three routes were tried,
-each fixing the previous one's cause (shorts with held wiring over the new cells, corner
-spacing against held wiring), and the router also leaves this rule between its own nets
-there. The next step is the fallback of review row R38, a full route of the ECO-placed
-database with placement frozen, which took 2 h 48 min on the final drop.
+**The ECO 1 revision is signed off.** `make signoff SIGNOFF_ARGS=--record` at cfa8ae9 gave
+`SIGNOFF PASS makalu_l1d_final_eco1: 30 passed` in run eco1-2
+([runs/eco1-2.rst](runs/eco1-2.rst)), beside `SIGNOFF PASS` on the base revision (29
+passed) and the final drop (30 passed), with the own checks passing on all three and
+`make compare-defs` finding the final drop's and the ECO 1 revision's DEFs equal to the
+base's in outline, macros and all 53,516 supply shapes. The ECO's layout is proved
+equivalent to a synthesis of the patched RTL, with the pins, pin order, outline, placement
+and clock tree frozen (41 cells added, none moved), setup +2.5 ps at SS and hold +2.4 ps at
+FF, no router marker and a clean DRC deck and LVS. The first ECO route (run eco1-1, see
+[runs/eco1-1.rst](runs/eco1-1.rst)) routed only the touched nets, with every other net held
+as special wiring, and left 44 corner spacing markers: the router's checker does not hold
+that rule against special wiring, and releasing the held partners as regular nets did not
+converge. The ECO-placed bank was therefore routed again in full with placement frozen, the
+fallback of review row R38, in 1 h 50 min at 8 threads (`ECO1_ROUTE=full`, the default;
+`ECO1_ROUTE=touched` runs eco1-1's method).
 
-Release 1.1 is not made. It needs `make signoff` from a clean checkout with all three
-revisions signed off, or the ECO's failing class listed after that full route, and then
-`signoff run --release` on the three configurations.
+**Release 1.1 is tagged `v1.1`.** After that `make signoff` run, `signoff run --release`
+gave `SIGNOFF PASS` on all three configurations at commit 65004bc (`makalu_l1d`: 30 passed,
+`makalu_l1d_final`: 31 passed, `makalu_l1d_final_eco1`: 31 passed), with every main figure
+within its recorded value ([runs/release-1.1.rst](runs/release-1.1.rst)). The tag adds only
+this README and the run records to that commit.
 
 ![ECO 1 cells](runs/eco1_cells.png)
 
-*The ECO 1 revision's 41 new cells (red), run eco1-1: the register block's flops and read
+*The ECO 1 revision's 41 new cells (red), placed in run eco1-1 and kept in eco1-2: the register block's flops and read
 terms at the north edge and in the band, the copy of `CTRL[3]` with its delay cells and the
 gates of the P1 decision in the band.*
 
@@ -131,13 +134,14 @@ its run record. No report so far calls for one in the base revision.
 Other open items:
 
 - The ECO stage repairs setup, slew and hold by threshold swaps, which need no new route
-  (signoff-f1 needed 13 swaps for setup and 2 for hold, eco1-1 50 for setup). Its last
-  fallback, sizing and hold buffers with a new route of their nets, still starts the router
-  afresh on the whole bank, and has not been needed since signoff-3. The cause is now known
-  (run eco1-1): every router session reruns pin access, track assignment and three passes
-  over every window, and its checker finds markers in the flow's own route. The ECO 1 route
-  (`flow/eco1_route.tcl`) avoids that, but leaves corner spacing markers, so the fallback
-  was not moved onto it.
+  (signoff-f1 needed 13 swaps for setup and 2 for hold, eco1-2 70 for setup and 2 for
+  hold). Its last fallback, sizing and hold buffers with a new route of their nets, still
+  starts the router afresh on the whole bank, and has not been needed since signoff-3. It
+  was not moved onto an incremental route: every router session reruns pin access, track
+  assignment and three passes over every window and its checker finds markers in the flow's
+  own route (run eco1-1), and the route with the other nets held as special wiring cannot
+  see corner spacing against them (run eco1-2). Where the fallback is needed, a full route
+  with placement frozen, as in `flow/eco1_full_route.tcl`, is the tried way.
 - Sign-off charges each tag macro 3.33 mW and each data macro 6.77 mW, the Liberty's clock
   power and leakage with the requirements' 0.6 mW and 4 mW added, so the IR figures are
   pessimistic against the requirements' power.
@@ -182,7 +186,8 @@ Other open items:
 - The LEF and Liberty views of the three revisions are committed under `views/`, written by
   `make views`, `make views-final` and `make views-final-eco1`, and sign-off holds them equal
   to the rebuilt ones (`[[rebuilt]]`).
-- The ECO 1 revision's hold at FF has 0.4 ps of margin on the sign-off extraction.
+- The ECO 1 revision has 2.5 ps of setup margin at SS and 2.4 ps of hold margin at FF on the
+  sign-off extraction (run eco1-2).
 - The ECO script finds the nets to gate by random simulation against a generic synthesis of
   the released RTL, and `signoff`'s equivalence check is what proves the result. A change of
   the final drop's synthesis can make the script gate other nets, which that check then
@@ -209,7 +214,7 @@ model writes, then runs the lock, design, bench, coverage and mutant checks thro
 | `make final-src` | the final drop's sources: a copy of the base with `eco/final/*.patch` applied, in `build/final/src` |
 | `make place-final`, `grt-final`, `layout-final` | the final drop through the same flow, as flow variant `final`; `check-floorplan-final` and `early-final` as for the base |
 | `make final-lint`, `final-bench-sim`, `final-synth-area` | lint, the bench without `signoff`, and the scan netlist's area, of the final drop |
-| `make final-eco1-src`, `synth-final-eco1`, `layout-final-eco1` | the ECO 1 revision's sources (the final drop's copy with `eco/final_eco1/*.patch`), the resynthesis that its layout is proved against, and the ECO on the final drop's routed database (netlist change, route of the touched nets, timing ECO, fill and GDS); `early-final-eco1` holds its constraints on the resynthesis |
+| `make final-eco1-src`, `synth-final-eco1`, `layout-final-eco1` | the ECO 1 revision's sources (the final drop's copy with `eco/final_eco1/*.patch`), the resynthesis that its layout is proved against, and the ECO on the final drop's routed database (netlist change, route of the whole bank with placement frozen, or of the touched nets with `ECO1_ROUTE=touched`, timing ECO, fill and GDS); `early-final-eco1` holds its constraints on the resynthesis |
 | `make compare-defs` | compares the final drop's and the ECO 1 revision's routed DEFs with the base's (macros, grid, outline); `compare-defs-fails` shows it fail on a moved macro and a missing strap |
 | `make views`, `views-final`, `views-final-eco1` | hand-off views of each revision (GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF, SDC) in `build/views/` |
 | `make ci` | the three revisions' tests beside the flow of base and final drop through placement and the ECO 1 revision's early check, as CI runs them (`.ci/run` calls it) |
