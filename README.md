@@ -178,9 +178,10 @@ Other open items:
 - Hold at FF has 2.9 ps of margin in the base revision, and its port flops 6.6 ps below
   their limit.
 - CI, with the three revisions' tests, the flows of base and final drop through placement
-  and the ECO 1 revision's early check side by side, ran 16.9 minutes (1,012 s) from a
-  fresh clone with an empty `HOME` at commit 4c42430, exit 0, on this 15-core machine with
-  no other job running (29.8 minutes with the tests one after the other).
+  and the ECO 1 revision's early check side by side, ran 18.3 minutes (1,100 s) from a
+  fresh clone with an empty `HOME` at the release 1.1 commit 8676f31, exit 0, on this
+  15-core machine with no other job running (16.9 minutes at 4c42430; 29.8 minutes there
+  with the tests one after the other).
 - The final drop's store-miss figure (165 store misses a kilocycle in its workload run) has
   no bound: the plan states no throughput for a store stream.
 - The LEF and Liberty views of the three revisions are committed under `views/`, written by
