@@ -13,7 +13,9 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 # look at sign-off, in a flow variant of its own.
 ROUTE_END_ITERATION ?=
 # The stock flow's steps run one after another even when make was started with -j.
-ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# A variant with settings of its own names its file last in FLOW_CONFIG, which includes config.mk.
+FLOW_CONFIG ?= flow/config.mk
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(lastword $(FLOW_CONFIG)) \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) WAYS=$(WAYS) \
 	$(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION))
 OPENROAD_PYTHON = openroad -python -no_splash -exit
@@ -21,7 +23,8 @@ OPENROAD_PYTHON = openroad -python -no_splash -exit
 # stage inputs
 # config.mk lists its settings stage by stage, and a stage reads it up to the next heading.
 FLOW_RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
-SYNTH_INPUTS = $(FLOW_RTL) flow/synth.tcl constraints/makalu_l1d_func.sdc
+FLOW_SDC ?= constraints/makalu_l1d_func.sdc
+SYNTH_INPUTS = $(FLOW_RTL) flow/synth.tcl $(FLOW_SDC)
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/supplies.tcl flow/place_checks.tcl flow/place_report.tcl
 CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl flow/stage_report.tcl
@@ -42,9 +45,11 @@ final: $(FLOW_STAMPS)/final.done
 
 # A stage reruns when the content of its inputs, or of the stage before it, changes. Each
 # hash file is rewritten only when the hash differs, so a newer date alone reruns nothing.
+# Sources are named from the checkout, so that a checkout elsewhere reuses a build folder.
 define content_hash
 	@mkdir -p $(@D)
-	@{ echo "WAYS=$(WAYS) $(FLOW_RTL)"; $(if $(3),echo "$(3)";) sed '/^# $(2)$$/,$$d' flow/config.mk; cat $(1); } \
+	@{ echo "WAYS=$(WAYS) $(patsubst $(CURDIR)/%,%,$(FLOW_RTL))"; $(if $(3),echo "$(3)";) \
+		sed -s '/^# $(2)$$/,$$d' $(FLOW_CONFIG); cat $(1); } \
 		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -135,7 +140,7 @@ CHECK_UTILIZATION ?= 44
 CHECK_UTILIZATION_TOLERANCE ?= 1
 check-floorplan: place
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/placed.odb \
-		--synth $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk \
+		--synth $(FLOW_RESULTS)/1_synth.odb --config $(FLOW_CONFIG) \
 		--utilization $(CHECK_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE)
 
 # The same check on a copy with one north data macro turned to face away from the band must
