@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help own-tests test ci ci-tests ci-tests-eco1 ci-flow ci-flow-final early
+.PHONY: help own-tests test ci ci-tests ci-tests-eco1 ci-tests-1066 ci-flow ci-flow-final ci-flow-1066 early
 
 help:
 	@echo "make test       own tests, then lock, design, bench, coverage and mutants through signoff"
@@ -25,15 +25,19 @@ own-tests:
 test: own-tests
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-function
 
-# CI runs the tests beside the flow. The flow takes its own NUM_CORES (8) threads, so signoff
-# gets what the machine has left.
-CI_SIGNOFF_CORES ?= $(shell n=$$(( $$(nproc) - 8 )); echo $$(( n < 2 ? 2 : n )))
+# CI runs six jobs side by side. The tests are the long part: each function run compiles three
+# Verilator models at make -j 4 and then runs its mutants at -j, so the ECO 1 revision's and
+# the grade's tests, the two longest, get a job each, and base and final drop share the third.
+# The flows keep their eight threads busy only in global placement, about two cores for a few
+# minutes, so all three start at once and end well before the tests. Each test job gets a
+# third of the cores, which the three mutant runs fill once the flows are done.
+CI_SIGNOFF_CORES ?= $(shell n=$$(( $$(nproc) / 3 )); echo $$(( n < 2 ? 2 : n )))
 
-# The tests of base and final drop one after the other, the ECO 1 revision's beside them, and
-# the flows of base and final drop through placement. The patched copies are made first, so
-# no two jobs write them.
-ci: final-src final-eco1-src
-	$(MAKE) -j 4 --output-sync=target ci-tests ci-tests-eco1 ci-flow ci-flow-final SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+# The patched copies are made first, so no two jobs write them. Seven recipes can start at
+# once: the three test jobs, the three placements and the ECO 1 revision's resynthesis.
+ci: final-src final-eco1-src final-1066-src
+	$(MAKE) -j 7 --output-sync=target ci-tests-eco1 ci-tests-1066 ci-tests ci-flow ci-flow-final ci-flow-1066 \
+		SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 ci-tests:
 	$(MAKE) --no-print-directory test
@@ -42,9 +46,14 @@ ci-tests:
 ci-tests-eco1:
 	$(MAKE) --no-print-directory test-final-eco1
 
+ci-tests-1066:
+	$(MAKE) --no-print-directory test-1066-bench
+
 ci-flow: place check-floorplan check-floorplan-fails early
 
 ci-flow-final: place-final check-floorplan-final early-final early-final-eco1
+
+ci-flow-1066: place-1066 check-floorplan-1066 early-1066
 
 # constraints and taps on the placed database, as CI runs them
 early: place

@@ -3,6 +3,7 @@
 COMPARE_BASE_DEF ?= $(FLOW_WORK)/results/asap7/makalu_l1d/base/6_final.def
 COMPARE_FINAL_DEF ?= $(FLOW_WORK)/results/asap7/makalu_l1d/final/6_final.def
 COMPARE_ECO1_DEF ?= $(FLOW_WORK)/results/asap7/makalu_l1d/final_eco1/6_final.def
+COMPARE_1066_DEF ?= $(FLOW_WORK)/results/asap7/makalu_l1d/final_1066/6_final.def
 COMPARE_ALTERED ?= $(FLOW_WORK)/altered-defs
 COMPARE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 COMPARE_LEFS ?= $(COMPARE_LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -13,11 +14,12 @@ COMPARE_DEFS = $(OPENROAD_PYTHON) scripts/compare_defs.py --lef $(COMPARE_LEFS)
 .PHONY: compare-defs compare-defs-fails
 
 # The DEFs are not built here, because each comes from a full flow run. A missing one fails.
-# The final drop and the ECO 1 revision are each compared with the base.
+# The final drop, the ECO 1 revision and the 1,066 MHz grade are each compared with the base.
 compare-defs:
 	@status=0; \
 	$(COMPARE_DEFS) --base $(COMPARE_BASE_DEF) --final $(COMPARE_FINAL_DEF) || status=1; \
 	$(COMPARE_DEFS) --base $(COMPARE_BASE_DEF) --final $(COMPARE_ECO1_DEF) || status=1; \
+	$(COMPARE_DEFS) --base $(COMPARE_BASE_DEF) --final $(COMPARE_1066_DEF) || status=1; \
 	exit $$status
 
 # Two copies of the base DEF must each fail against it: one with the first data macro moved

@@ -7,7 +7,6 @@ GRADE_CONFIG := signoff/makalu_l1d_1066.toml
 GRADE_DESIGN := $(GRADE_DIR)/design.json
 GRADE_PATCHES = $(sort $(wildcard eco/final_1066/*.patch))
 GRADE_ENTRY = python3 -c 'import functools, json, sys; value = functools.reduce(lambda d, k: d[k], sys.argv[2:], json.load(open(sys.argv[1]))); print("\n".join(value) if isinstance(value, list) else value)' $(CURDIR)/$(GRADE_SRC)/design.json
-GRADE_RESULTS := $(FLOW_WORK)/results/asap7/makalu_l1d/final_1066
 
 .PHONY: final-1066-src synth-1066 place-1066 grt-1066 layout-1066
 
@@ -39,6 +38,7 @@ $(GRADE_DESIGN): $(ECO1_DESIGN) $(GRADE_PATCHES) mk/final_1066.mk
 # The grade's flow: the released stages and scripts, with the settings of flow/final_1066.mk.
 GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=final_1066 \
 	FLOW_CONFIG="flow/config.mk flow/final_1066.mk" FLOW_SDC=constraints/makalu_l1d_1066_func.sdc \
+	VARIANT_CTS_INPUTS=flow/final_1066_clock_tree.tcl VARIANT_GRT_INPUTS=flow/final_1066_global_route_layers.tcl \
 	VERILOG_FILES="$$($(GRADE_ENTRY) files | sed 's|^|$(CURDIR)/$(GRADE_SRC)/|' | tr '\n' ' ')"
 
 synth-1066: final-1066-src
@@ -53,11 +53,15 @@ grt-1066: final-1066-src
 layout-1066: final-1066-src
 	$(GRADE_FLOW) final
 
-.PHONY: test-1066 early-1066 check-floorplan-1066 views-1066 signoff-1066
+.PHONY: test-1066 test-1066-bench early-1066 check-floorplan-1066 views-1066 signoff-1066
 
 # function checks of the grade through its own configuration
 test-1066: final-1066-src
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-1066-function
+
+# CI leaves out the grade's coverage and mutants, which make signoff runs, to stay near 20 minutes.
+test-1066-bench: final-1066-src
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-1066-bench
 
 early-1066: place-1066
 	signoff run $(GRADE_CONFIG) --early $(FLOW_WORK)/results/asap7/makalu_l1d/final_1066/placed.odb -j $(SIGNOFF_CORES) --out build/signoff-1066-early

@@ -5,8 +5,9 @@ VIEWS_DIR = build/views/$(FLOW_VARIANT)
 .PHONY: signoff signoff-base signoff-final views views-final
 
 # Each stage is rebuilt as its inputs require, so an empty build/ rebuilds them all. The three
-# revisions are signed off and their DEFs compared. Every part always runs, and the target
-# fails if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+# revisions and the 1,066 MHz grade are signed off and their DEFs compared. Every part always
+# runs, and the target fails if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from
+# this run.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -14,6 +15,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-final || status=1; \
 	$(MAKE) --no-print-directory signoff-final-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1066 || status=1; \
 	$(MAKE) --no-print-directory compare-defs || status=1; \
 	exit $$status
 
@@ -32,7 +34,7 @@ signoff-final: final layout-final views-final
 	exit $$status
 
 # Liberty is written in one session a corner, since with both loaded the fast model takes the
-# slow clock-to-output.
+# slow clock-to-output. The functional SDC is the one that the variant's flow reads.
 views: final
 	@mkdir -p $(VIEWS_DIR)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow \
@@ -44,7 +46,7 @@ views: final
 		$(VIEWS_DIR)/makalu_l1d_fast.lib
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/makalu_l1d.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/makalu_l1d.v
-	cp constraints/makalu_l1d_func.sdc constraints/makalu_l1d_shift.sdc $(VIEWS_DIR)/
+	cp $(FLOW_SDC) constraints/makalu_l1d_shift.sdc $(VIEWS_DIR)/
 
 views-final: final-src
 	$(FINAL_FLOW) views

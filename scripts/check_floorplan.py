@@ -1,6 +1,6 @@
 """Hold the placed design and the flow settings to the floorplan and scan targets.
 
-Run as: openroad -python -exit scripts/check_floorplan.py --odb placed.odb --synth 1_synth.odb --config flow/config.mk
+Run as: openroad -python -exit scripts/check_floorplan.py --odb placed.odb --synth 1_synth.odb --config flow/config.mk [VARIANT.mk]
 """
 import argparse
 import re
@@ -53,12 +53,13 @@ def scan_twin_area(db, master, dbu):
     return master.getWidth() * master.getHeight() / dbu / dbu
 
 
-def settings(path):
+def settings(paths):
     found = {}
-    for line in open(path):
-        match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*)", line)
-        if match:
-            found[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*)", line)
+            if match:
+                found[match.group(1)] = match.group(2).strip()
     return found
 
 
@@ -355,7 +356,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--synth", required=True)
-    parser.add_argument("--config", required=True)
+    # a variant's own settings file comes after config.mk, and its settings win
+    parser.add_argument("--config", required=True, nargs="+")
     # the base revision is sized to 44%, and the final drop must land near 48% in its core
     parser.add_argument("--utilization", type=float, default=44.0)
     parser.add_argument("--tolerance", type=float, default=1.0)
