@@ -19,8 +19,16 @@ override export DONT_USE_CELLS += *_ASAP7_75t_R
 
 # clock tree
 export FUNC_SDC = $(PROJECT_DIR)/constraints/makalu_l1d_1066_func.sdc
+# SLVT tree buffers: about 15% less insertion delay at SS than LVT, so less derate on every
+# path and a narrower spread of the port registers, whose limit shrinks to 46.9 ps with the
+# period. The load return registers stood up to 48.5 ps after the clk mean with LVT buffers
+# (grt of run grade-1).
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/final_1066_clock_tree.tcl
+export REG_CLK_DELAY_CELL = BUFx4f_ASAP7_75t_SL
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/final_1066_global_route_layers.tcl
 
 # detailed route
 
