@@ -19,16 +19,16 @@ override export DONT_USE_CELLS += *_ASAP7_75t_R
 
 # clock tree
 export FUNC_SDC = $(PROJECT_DIR)/constraints/makalu_l1d_1066_func.sdc
-# SLVT tree buffers: about 15% less insertion delay at SS than LVT, so less derate on every
-# path and a narrower spread of the port registers, whose limit shrinks to 46.9 ps with the
-# period. The load return registers stood up to 48.5 ps after the clk mean with LVT buffers
-# (grt of run grade-1).
+# SLVT tree buffers: about 15% less insertion delay at SS than LVT (316 against 364 ps at the
+# tree, runs grade-1 and grade-2), so less derate on every clock path.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/final_1066_clock_tree.tcl
 export REG_CLK_DELAY_CELL = BUFx4f_ASAP7_75t_SL
+# Port registers later than this after the clk mean at the tree's estimate get a branch of their
+# own: a third of the 46.9 ps limit, since global routing added up to 17 ps on the long branches.
+export PORT_REGISTER_LATE_PS = 15
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/final_1066_global_route_layers.tcl
 
 # detailed route
 

@@ -38,7 +38,7 @@ $(GRADE_DESIGN): $(ECO1_DESIGN) $(GRADE_PATCHES) mk/final_1066.mk
 # The grade's flow: the released stages and scripts, with the settings of flow/final_1066.mk.
 GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=final_1066 \
 	FLOW_CONFIG="flow/config.mk flow/final_1066.mk" FLOW_SDC=constraints/makalu_l1d_1066_func.sdc \
-	VARIANT_CTS_INPUTS=flow/final_1066_clock_tree.tcl VARIANT_GRT_INPUTS=flow/final_1066_global_route_layers.tcl \
+	VARIANT_CTS_INPUTS=flow/final_1066_clock_tree.tcl \
 	VERILOG_FILES="$$($(GRADE_ENTRY) files | sed 's|^|$(CURDIR)/$(GRADE_SRC)/|' | tr '\n' ' ')"
 
 synth-1066: final-1066-src
