@@ -82,3 +82,19 @@ signoff-1066: final-1066-src layout-1066 views-1066
 	$(MAKE) --no-print-directory own-signoff OWN_ODB=$(FLOW_WORK)/results/asap7/makalu_l1d/final_1066/6_final.odb \
 		OWN_RTL="$$($(GRADE_ENTRY) files | sed 's|^|$(GRADE_SRC)/|' | tr '\n' ' ')" || status=1; \
 	exit $$status
+
+# Worst setup slack at SS of each family of the plan's budget table, on one stage's database of
+# the grade (FAMILY_STAGE=3_place, 4_cts, 5_1_grt or 6_final), as sign-off's func mode sees it.
+FAMILY_STAGE ?= 5_1_grt
+GRADE_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/final_1066.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=final_1066 WAYS=$(WAYS)
+
+.PHONY: family-1066
+
+family-1066:
+	@mkdir -p $(GRADE_DIR)
+	FAMILY_ODB=$(FAMILY_STAGE).odb FAMILY_SDC=$(FAMILY_STAGE).sdc FAMILY_REPORT=$(CURDIR)/$(GRADE_DIR)/family_$(FAMILY_STAGE).txt \
+	  $(if $(filter 6_final,$(FAMILY_STAGE)),FAMILY_SPEF=$(CURDIR)/$(FLOW_WORK)/results/asap7/makalu_l1d/final_1066/6_final.spef) \
+	  $(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/family_report.tcl RUN_LOG_NAME_STEM=family_$(FAMILY_STAGE) \
+	  > $(GRADE_DIR)/family_$(FAMILY_STAGE).log 2>&1 || { tail $(GRADE_DIR)/family_$(FAMILY_STAGE).log; exit 1; }
+	cat $(GRADE_DIR)/family_$(FAMILY_STAGE).txt

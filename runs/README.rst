@@ -35,6 +35,12 @@ signoff-4   a09cc7b   8 passes, ECO, GDS  +9.9      0         +13.8/+2.9   0    
 signoff-f1  a09cc7b+  8 passes, ECO, GDS  +3.4      0         +7.8/+5.6    0         0       7,670.6
 eco1-1      a09cc7b+  ECO on the route    +10.5     0         +9.1/+0.4    --        44      7,675.4
 eco1-2      a09cc7b+  ECO, full route     +2.5      0         +9.8/+2.4    0         0       7,675.4
+grade-1     a09cc7b+  global route        -26.5     -46.5     +12.5/+8.2   0         --      7,746.0
+grade-2     a09cc7b+  global route        -1.3      -2.4      +18.1/+8.6   0         --      7,692.2
+grade-3     a09cc7b+  global route        -1.3      -2.4      +18.1/+8.6   0         --      7,692.2
+grade-4     a09cc7b+  global route        +0.5      0         +22.6/+9.7   0         --      7,683.0
+grade-x     a09cc7b+  global route        -0.4      --        +18.1/+2.0   0         --      7,744.3
+grade-5     a09cc7b+  global route        +1.0      0         +21.1/+7.5   0         --      7,671.7
 ==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
 
 place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
@@ -43,7 +49,8 @@ router's count after its first pass, and signoff-2's after its last. The slack o
 extracted parasitics, and their hold is given at SS and FF. signoff-f1 is the final drop, the base RTL with ``eco/final/rtl.patch``. eco1-1 is the ECO 1
 revision on signoff-f1's route, and its DRC figure is the count of sign-off's routing check
 (the deck found 15 in its sampled windows). eco1-2 is the same ECO with the ECO-placed bank
-routed again in full, placement frozen, in 8 passes. place-1's figures leave out setup paths from
+routed again in full, placement frozen, in 8 passes. grade-1 to grade-5 are the 1,066 MHz grade, the ECO 1
+sources at 0.9375 ns, and their slack is against that period. place-1's figures leave out setup paths from
 ``scan_en``, which the flow left free at the 1 ns period; the flow's constraints now cut
 those, since ``scan_en`` is held at 0 in ``func`` and shifts at 10 ns.
 
@@ -78,6 +85,9 @@ Records:
 * ``ir-copies.rst``: where the drop at the tag macros lies, and three supply grids tried on
   copies of signoff-3's route
 * ``grt-f1.rst``: the final drop through placement, the clock tree and global routing
+* ``grade-1.rst``: the 1,066 MHz grade through global routing: RVT logic barred, the
+  ``reg_clk`` tree delayed to ``clk``'s, SLVT tree buffers and the late port registers' own
+  branches (grade-1 to grade-5, grade-x)
 * ``grt-2.rst``: cell padding, routing layer capacity and delay cells for hold, through
   placement, the clock tree and global routing (place-6, cts-2, grt-2)
 * ``eco1-1.rst``: the ``CTRL[3]`` merge disable as a functional ECO on the final drop's
@@ -87,3 +97,5 @@ Records:
   checker does not hold that rule against special wiring), a release of the held partners
   that was stopped, the full route of the ECO-placed bank with placement frozen, and the
   sign-off of all three revisions
+* ``release-1.1.rst``: ``signoff run --release`` on all three revisions, and the time of CI
+  from a fresh clone
