@@ -13,8 +13,11 @@ needs more held ways in a set than the models have. R36 to R39 come from a revie
 plan's section on the store-miss merging disable (ECO 1), and R40 to R50 from a second
 review of the changed interface document, plan and integration notes, from the
 requirements and the documents alone, which worked cases through the switch, the resets,
-a stale fill, S copies and stores with no byte enabled. Each review pass also recomputed the
-plan's budgets. The table keeps every fault shown with a failing case.
+a stale fill, S copies and stores with no byte enabled. R51 to R54 come from a review of
+the plan's section on the 1,066 MHz speed grade, from the requirements, the plan and the
+released documents and run records, which recomputed the budgets at the new period. Each
+review pass also recomputed the plan's budgets. The table keeps every fault shown with a
+failing case.
 The plan, the interface document and the integration notes carry the fixes, and the
 tests are bench runs (``+test=``) and the directed cases that the bench announces with
 ``CASE``. The final drop's cases run on its own bench once its RTL exists.
@@ -455,6 +458,53 @@ tests are bench runs (``+test=``) and the directed cases that the bench announce
      - minor
      - The interface states the condition.
      - ``directed``: ``merge_counter_freeze`` (quiet reads)
+   * - R51
+     - 1,066 MHz grade: the plan's path table left out the path that limits. The ECO 1
+       revision's worst setup path is the silent-store detect (``request_chunk[0]`` to
+       ``p2_changed[0]``, about 14 gate levels and 113 ps of wire), which met at 960 MHz by
+       +2.5 ps only after 70 swaps to SLVT (eco1-2), so it would miss by about 102 ps at
+       0.9375 ns. Every idea judged against the old table would pass.
+     - serious
+     - The table lists the path first with its slack at 960 MHz. It is budgeted first, and
+       it may need an RTL patch in ``eco/final_1066/`` that keeps every cycle at the ports
+       and registers.
+     - placed and global-route timing of the grade, path by path for this family; the
+       locked bench on any RTL patch
+   * - R52
+     - 1,066 MHz grade: the reset into ``reg_clk`` had no row. ``rst_n`` zeroes counter
+       reads, so it reaches ``reg_clk`` flops with 56 ps of uncertainty. That path has
+       785.6 ps at 960 MHz and met by +1.5 ps in signoff-3 only after resizing behind a
+       105-load distribution branch, so it would miss by about 102 ps at the new period. The
+       pin-to-pin paths from ``rst_n`` to ``fill_ready`` and to ``req_ready`` lose 104 ps
+       too.
+     - serious
+     - Reset rows in the table. The path's loss was found to lie between the clock trees:
+       ``reg_clk``'s few registers were clocked about 260 ps ahead of the ``clk`` mean that
+       ``rst_n`` counts from. The ``reg_clk`` tree is delayed to ``clk``'s insertion by a
+       buffer chain, and the short ``rst_n`` branches were not needed (grade-2).
+     - sign-off ``slack`` in ``func`` at SS on the reset endpoints; global route of grade-5
+       (+35.6 ps into ``reg_clk``, +46.7 and +77.7 ps to ``fill_ready`` and ``req_ready``)
+   * - R53
+     - 1,066 MHz grade: port budgets taken as shares of the cycle look kinder to the bank
+       than the released targets, but they take 42 ps (request), 52 ps (load return),
+       47 ps (L2), 104 ps (AXI4-Lite) and 20 ps (resets) from the outside, whose wires
+       across the cluster do not shrink. With the released 520 ps, ``ld_ready`` to the
+       return queue head has 386.5 ps inside, where the placed base path (place-4) would
+       miss by about 35 ps.
+     - moderate
+     - The released budgets (420, 520, 470 and 1,040 ps, resets 200 ps) stay in the
+       grade's limits and SDC, and the integration notes record them as the grade's.
+     - the grade's limits file; sign-off's ``sdc`` and ``slack`` checks
+   * - R54
+     - 1,066 MHz grade: the flow times the scan inputs at half the new period. With
+       ``scan_en`` left free, ``scan_in[7]`` to a scan-data pin missed by 8.9 ps at
+       960 MHz and took 13 swaps to SLVT (signoff-f1), though no mode has that path (shift
+       runs at 10 ns, and sign-off's ``func`` mode holds ``scan_en`` at 0). At 0.9375 ns it
+       would miss by about 61 ps.
+     - minor
+     - Where the flow leaves ``scan_en`` free, the grade's SDC cuts setup from the
+       ``scan_in`` ports, with that reason beside it.
+     - the flow's timing report; sign-off in ``func`` and ``shift``
 
 The passes also found these items sound: the five-cycle latency on both load paths once
 R2 was fixed, the single-port order of write-back and refill, the macro orientations
@@ -472,3 +522,11 @@ links, the resets, the register changes and the area arithmetic. The ECO 1 revie
 these sound: the timing of the new bit from the write to the ``clk`` copy, the hold of
 the copy, the rest of the gating, the counters, both resets alone, the ``ID`` change and
 the replay rules of a core against the L2 with the bit at 1.
+The review of the speed grade found these sound: the period arithmetic and the macro
+figures (218 ps clock to output, 240 ps derated, 50 ps setup and hold), the SLVT share,
+which does not bind (place-4 had 32% LVT, 64% RVT and 4% SLVT cells, so RVT to LVT comes
+first at no cost to the share), the IR drop with the scaled macro power (about 2.5%,
+estimated from eco1-2's 2.27%), ``reg_clk`` at exactly twice the period with 881.5 ps for
+the ``CTRL[3]`` crossing, the port register skew limit of 46.9 ps against the ECO 1
+revision's 40.0 ps (eco1-2), cells and utilization far under their bars with 10% more
+buffering, and memory for two routes at once on this machine (three do not fit).

@@ -8,7 +8,9 @@ it. The base revision and the final drop have the same outline, pins and macro
 placement. The final drop changes what the core and the L2 must do around a store miss,
 which "Final RTL drop" below gives, and everything else in these notes holds for both.
 The ECO 1 revision adds one control bit to the final drop, which "Store-miss merging
-disable (ECO 1)" below describes.
+disable (ECO 1)" below describes. The 1,066 MHz grade is the ECO 1 revision built again for
+the cluster's faster bin, and "Speed grade at 1,066 MHz" at the end gives what changes
+for the chip.
 
 Placement and pins
 ==================
@@ -223,3 +225,62 @@ register, for example) are estimates, and so are the setup figures in the README
 those paths set.
 
 Figures for timing, area and power are in the README and runs/.
+
+Speed grade at 1,066 MHz
+========================
+
+The 1,066 MHz grade is the ECO 1 revision implemented again from synthesis for the
+cluster's faster bin, which runs LPDDR5X at 8,533 MT/s. It drops in for the 960 MHz
+revisions. The outline, pins, pin order, macro placement and M7 supply straps are the
+same, so the chip's M8 and M9 grid and its 32 instances take either grade with no change
+to the chip floorplan. Cells, placement and clock tree are the grade's own, and a chip
+netlist must use the views of the grade that it places. Everything else in these notes holds
+for the grade as for the ECO 1 revision, apart from the clocks, budgets and views below.
+
+Clocks
+------
+
+The cluster clock generator supplies ``clk`` at 1,066.7 MHz (937.5 ps) and ``reg_clk`` at
+1,875 ps, divided from it by exactly two with aligned rising edges, as above. The two clock
+ports may still be up to 25 ps apart at every corner, as released, and the bank closes its
+crossings with that skew in the uncertainty (56 ps setup, 33 ps hold). Chip timing must
+show that skew for this grade too. Scan shift stays at 100 MHz. Inside the block, every
+flop on a port path is clocked within 46.9 ps (5% of the period) of the mean ``clk``
+arrival, and the Liberty views carry the grade's own insertion delay in their arcs. Unlike
+the 960 MHz revisions, the grade delays its ``reg_clk`` tree to the insertion delay of its
+``clk`` tree, so both clocks reach their registers at about the same time (about 330 ps
+after the ports at SS at global route). The register block's arcs in the Liberty views are
+later by about that much than in the released views.
+
+Pin budgets
+-----------
+
+The neighbours have given no figures for this bin, so the grade uses the released budgets
+outside the block, and these are recorded here as the grade's. The wires across the
+cluster are as long as at 960 MHz, and the block takes the whole cut in the period on its
+own side of each port path.
+
+================  =====  ===========  ===================  ===============================
+Interface         Edge   Clock        Budget outside       Signals
+================  =====  ===========  ===================  ===============================
+resets            west   own clock    200 ps in            ``rst_n``, ``reg_rst_n``
+request           west   ``clk``      420 ps in and out    ``req_*``
+store response    west   ``clk``      420 ps in and out    ``st_*``
+load return       east   ``clk``      520 ps in and out    ``ld_*``
+L2 fill           south  ``clk``      470 ps in and out    ``fill_*``
+L2 eviction       south  ``clk``      470 ps in and out    ``evict_*``
+registers         north  ``reg_clk``  1,040 ps in and out  ``axi_*``
+scan              north  shift only   3 ns in and out      ``scan_*``
+================  =====  ===========  ===================  ===============================
+
+The static IR drop stays within 3% of the supply on each rail, analysed with the macros'
+power scaled to the clock (4.45 mW a data macro, 0.67 mW a tag macro).
+
+Hand-off views
+--------------
+
+The grade has the same six views, built from its own routed database by
+``make views-1066`` into ``build/views/final_1066``, with its LEF and Liberty committed
+under ``views/final_1066``. The Liberty views are written at SS and FF as for the other
+revisions. The SDC views are ``constraints/makalu_l1d_1066_func.sdc`` for ``func`` and the
+released ``constraints/makalu_l1d_shift.sdc`` for ``shift``.

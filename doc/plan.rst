@@ -1244,6 +1244,201 @@ The Murphi models ``messages_eco1`` and ``pipeline_eco1`` run the bank and the c
 either setting with the switch, and the bit changing in any cycle while held lines are open
 and fills are in flight.
 
+Speed grade at 1,066 MHz
+========================
+
+The cluster's faster bin is locked to LPDDR5X at 8,533 MT/s, and one eighth of that rate
+is 1,066.7 MHz. We close the bank again at that clock as a second speed grade of the ECO 1
+revision, with configuration and limits ``makalu_l1d_1066`` and flow variant
+``final_1066``. The grade is a new implementation from synthesis of the ECO 1 revision's
+sources, not a change to a routed database. It keeps the released outline, pins, pin
+order, macro placement and supply grid, so that the chip can take either grade in any of
+its 32 sites. Function, registers, ports and the five-cycle load latency are those of the
+ECO 1 revision, and the three 960 MHz revisions stay as released. At the new clock a load
+hit returns in 4,688 ps, and one 16-byte load a cycle is 17.1 GB/s.
+
+Clocks
+------
+
+==================  ========================  ==========================================
+Clock               Period                    Notes
+==================  ========================  ==========================================
+``clk``             937.5 ps (1,066.7 MHz)    core clock, one eighth of the 8,533 MT/s
+                                              LPDDR5X rate
+``reg_clk``         1,875 ps (533.3 MHz)      divided by two outside the bank, rising
+                                              edges aligned with every other ``clk``
+                                              rising edge
+both, in ``shift``  10 ns (100 MHz)           unchanged
+==================  ========================  ==========================================
+
+The grade's SDC sets the ``clk`` period to 937.5 ps and derives the ``reg_clk`` period
+from it as twice that, as the released SDC does, so every crossing is still an ordinary
+synchronous path. The uncertainties (31 ps setup, 8 ps hold), the 25 ps allowed between
+the two clock ports and the derates (5%, and 10% on the macros) stay as released, because
+jitter, skew and variation do not shrink with the period.
+
+Port budgets
+------------
+
+The budgets outside the bank stay at the released figures: 420 ps on the request and
+store response ports, 520 ps on the load return, 470 ps on the L2 ports, 1,040 ps on
+AXI4-Lite and 200 ps on the resets. The neighbours' wires across the cluster are no
+shorter in the faster bin, and no neighbour has given a figure for this bin. Budgets kept
+as the same share of the cycle would look kinder to the bank, but they would give the
+outside 42, 52, 47, 104 and 20 ps less (R53). The bank's side of each port path therefore
+takes the whole cut in the period. The grade's limits and SDC carry the released budgets,
+and the integration notes give them as the grade's.
+
+For example, ``ld_ready`` to the return queue head keeps 937.5 - 31 - 520 = 386.5 ps
+inside. The placement of the base RTL had +69.3 ps on that path at 960 MHz (place-4), so
+the same placement would miss by about 35 ps at the new period.
+
+Stage and reset budgets
+-----------------------
+
+A ``clk`` stage has 937.5 - 31 = 906.5 ps, which the table rounds down to 906 ps as the
+released table does. That is 104 ps less than at 960 MHz, and each row below is its
+released budget less 104 ps, except the paths that start and end on ``reg_clk``, which
+lose 208 ps. ``rst_n`` also reaches ``reg_clk`` flops, because the register block zeroes
+counter reads while it is low. That path carries the 56 ps of setup uncertainty between
+the clocks, so it has 937.5 - 56 - 200 = 681.5 ps (R52). The silent-store detect is listed
+first, because it set the ECO 1 revision's worst setup slack (R51). The third column
+gives the slack at 960 MHz where a run records it for that path.
+
+============  ============  ===========  ======================================================
+960 MHz       1,066 MHz     Slack at     Path at SS
+                            960 MHz
+============  ============  ===========  ======================================================
+1,010 ps      906 ps        +2.5 ps      P1 silent-store detect, request register through the
+                            (eco1-2)     byte compare to ``p2_changed``
+about 920 ps  about 816 ps               P1 compare, hit and merge selects to the buffer's
+                                         byte clock-gate enables
+about 905 ps  about 801 ps               P2 macro input register to macro
+770 ps        666 ps                     P3 macro clock to output (218 ps, 240 ps derated) to
+                                         the row read register
+1,010 ps      906 ps                     P4 row read register, 16:1 select and gather across
+                                         the long axis to the return queue
+590 ps        486 ps                     request pin to request register (420 ps outside)
+490 ps        386 ps                     ``ld_ready`` to the return queue head (520 ps outside)
+490 ps        386 ps                     return register to east pin (520 ps outside)
+540 ps        436 ps                     L2 ports, pin to register and register to pin
+                                         (470 ps outside)
+810 ps        706 ps                     ``rst_n`` to ``clk`` flops (200 ps in)
+785 ps        681 ps        +1.5 ps      ``rst_n`` to ``reg_clk`` flops, 56 ps uncertainty
+                            (signoff-3)  (200 ps in)
+340 ps        236 ps                     ``rst_n`` through the gate to ``fill_ready``, pin to
+                                         pin (200 ps in, 470 ps out)
+390 ps        286 ps                     ``rst_n`` through the gate to ``req_ready``, pin to
+                                         pin (200 ps in, 420 ps out)
+812 ps        604 ps                     ``reg_rst_n`` through the gates to the AXI readies
+                                         (200 ps in, 1,040 ps out)
+1,012 ps      804 ps                     AXI4-Lite pin to ``reg_clk`` register and back
+                                         (1,040 ps outside, 1,875 ps period)
+============  ============  ===========  ======================================================
+
+Both recorded figures were reached only by the last repair of their run. The
+silent-store path met after 70 threshold swaps to SLVT in the ECO stage of eco1-2. The
+reset path read +1.5 ps after the ECO stage of signoff-3 resized cells behind a 105-load
+branch of the ``rst_n`` distribution. With 104 ps less, each would miss by about 102 ps. The grade's run records
+give its placed and routed slack for each row.
+
+Threshold voltages
+------------------
+
+The 960 MHz revisions met setup with mostly RVT logic, LVT flops and few SLVT cells
+(place-4 placed 32.0% LVT, 64.1% RVT and 3.9% SLVT cells), and their last picoseconds came
+from repair at each stage. The grade needs about 100 ps more on each long path, and the
+cheapest source is the threshold voltage. Synthesis for the grade bars every RVT cell from
+the logic, so that each cone maps to LVT or SLVT. An LVT cell is about 20% faster than its
+RVT twin at SS and does not count towards the SLVT share. LVT stays the first flavour, so
+flops, ties, taps and fillers are LVT as released. SLVT goes only to the worst cones,
+through the released flow's threshold swaps, and the project's own count holds the share
+under the specification's 32%. The RVT library stays loaded, because the clock gate
+wrapper names the kit's RVT ICG cell (``ICGx1_ASAP7_75t_R``).
+
+Faster cells cost hold at FF. Hold repair, the macros' 50 ps input hold and the delay
+cells on the ``CTRL[3]`` crossing are therefore checked again on the grade.
+
+Other levers
+------------
+
+After the threshold voltages the levers are, in order of cost:
+
+1. A shorter clock tree. The 5% derates act on the clock paths too, so less insertion
+   delay is less pessimism on every path.
+2. Short branches of ``rst_n``. The ready gates and the counter read gating take the
+   reset on branches of their own off the pin, instead of as loads on the distribution
+   tree (R52).
+3. The synthesis and repair settings of the grade's flow variant.
+4. Placement of the P1 compare and merge-select cluster at the slices.
+5. An RTL patch on the ECO 1 sources, ``eco/final_1066/rtl.patch``, only where a placed
+   timing report names a path that the other levers cannot close. The patch keeps every
+   cycle at the ports and registers, so the load latency and the one-cycle compare stay
+   where they are.
+
+Each idea is judged at placement and global route against the table above.
+
+What the grade used
+-------------------
+
+Runs grade-1 to grade-5 took the levers in this order, and the run record grade-1 gives
+the figures.
+
+* RVT logic barred, and ABC mapping at the grade's period. The placed design met the
+  period with placement parasitics, and the silent-store detect read +47 ps there.
+* The ``reg_clk`` tree delayed to ``clk``'s insertion. The tree builder sizes each clock's
+  tree alone, so the few ``reg_clk`` registers were clocked about 260 ps ahead of the
+  ``clk`` registers at SS. ``rst_n`` counts from the ``clk`` mean, so its path into the
+  counter reads lost those 260 ps and missed by 26.5 ps at global route, although its
+  distribution is only two buffers deep. A chain of buffers ahead of the ``reg_clk`` tree
+  brings its mean arrival to within 8 ps of ``clk``'s. The ``CTRL`` bits on their way to
+  ``clk`` then need no large hold delay either. The short ``rst_n`` branches of lever 2
+  were not needed.
+* SLVT clock tree buffers, for less insertion delay and less derate.
+* The late port registers on branches of their own. The load return registers at the east
+  edge hang on leaves at the far end of long level-3 nets, and stood up to 55 ps after the
+  ``clk`` mean at global route, over the 46.9 ps limit (5% of the period). Each leaf that
+  clocks a port register more than 15 ps after the mean moves onto a new buffer driven from
+  the net above.
+
+No RTL patch was needed. At global route every family of the table met, the silent-store
+detect by +4.0 ps and the P1 compare to the clock-gate enables by +2.6 ps.
+
+The flow leaves ``scan_en`` free so that hold repair also sees the shift paths, and with
+it free the ``scan_in`` ports reach the scan-data pins with half a ``clk`` period left.
+No mode has that path, since shift runs at 10 ns and sign-off's ``func`` mode holds
+``scan_en`` at 0. At 960 MHz ``scan_in[7]`` missed by 8.9 ps and took 13 swaps to SLVT
+(signoff-f1), and at the new period it would miss by about 61 ps. The grade's SDC
+therefore cuts setup from the ``scan_in`` ports where ``scan_en`` is free, as it already
+does from ``scan_en`` (R54).
+
+What limits the grade
+---------------------
+
+The silent-store detect sets the grade. It runs from ``request_chunk`` through about 14
+gate levels and 113 ps of wire to ``p2_changed`` (place-1, place-4), and it was the ECO 1
+revision's worst setup path at SS (eco1-2). It is budgeted first, each lever is judged
+first by what it gives this path, and it is the likeliest place for the RTL patch. The
+reset into ``reg_clk`` comes next. Its fix is the short branch above, which takes the
+distribution tree off the path. If a target resists three different, well-founded
+attempts, it stays in sign-off's pending list with its best figure and cause, and the
+grade is not released.
+
+IR drop
+-------
+
+The macros' power for the IR analysis scales with the clock, to 4.45 mW a data macro and
+0.67 mW a tag macro. The macros then draw 38.3 mW, about 55 mA at 0.7 V. The grid and the
+3% limit on each rail stay as released.
+
+Tests and sign-off
+------------------
+
+The grade runs the ECO 1 revision's bench, held in its released form, on its RTL and both
+netlists. Its sign-off configuration holds pins, pin order and outline to the final
+revision's routed database, and the DEF comparison holds its macro placement and grid to
+the base revision's.
+
 Verification
 ============
 
