@@ -26,11 +26,11 @@ test: own-tests
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-function
 
 # CI runs six jobs side by side. The tests are the long part: each function run compiles three
-# Verilator models at make -j 4 and then runs its mutants at -j, so the ECO 1 revision's and
-# the grade's tests, the two longest, get a job each, and base and final drop share the third.
-# The flows keep their eight threads busy only in global placement, about two cores for a few
-# minutes, so all three start at once and end well before the tests. Each test job gets a
-# third of the cores, which the three mutant runs fill once the flows are done.
+# Verilator models at make -j 4 and then runs its mutants at -j. The ECO 1 revision's tests get
+# a job, base and final drop share one, and the grade's lock, design and bench checks take a
+# third. The flows keep their eight threads busy only in global placement, about two cores for
+# a few minutes, so all three start at once and end well before the tests. Each test job gets
+# a third of the cores, which the mutant runs fill once the flows are done.
 CI_SIGNOFF_CORES ?= $(shell n=$$(( $$(nproc) / 3 )); echo $$(( n < 2 ? 2 : n )))
 
 # The patched copies are made first, so no two jobs write them. Seven recipes can start at

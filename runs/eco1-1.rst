@@ -29,21 +29,27 @@ logic directly. Gating the eight halves, at the inputs of the gate that joins th
 missed by 138.7 ps at FF (the ``clk`` leaves are clocked about 170 ps after ``reg_clk`` at
 SS), so the script puts HB4 delay cells on that input until 20 ps are left. It needed five.
 
-==========================================  =====
-Cells added                                 Count
-==========================================  =====
+============================================  =====
+Cells added                                   Count
+============================================  =====
 scan flops (``CTRL[3]``, holding flop, copy)  3
 input buffer for ``axi_wdata[3]``             1
-mapped patch logic                          24
-record compare gates                        8
-delay cells on the crossing                 5
-total                                       41
-==========================================  =====
+mapped patch logic                            24
+record compare gates                          8
+delay cells on the crossing                   5
+total                                         41
+============================================  =====
 
 Every new cell went into filler sites near its pins (49 fillers removed, 65 placed back in
 the gaps), and no placed cell moved. The new flops joined chains 15 (reg_clk) and 14 or
 below (clk) ahead of a neighbour of their clock, and ``scripts/scan_shift.py`` shifted all
 16 chains (9,568 flops) on the placed database.
+
+.. image:: eco1_cells.png
+
+The new cells are marked in red: the register block's flops and read terms at the north
+edge and in the band, and the copy of ``CTRL[3]`` with its delay cells and the gates of the
+P1 decision in the band.
 
 Route
 -----
@@ -57,15 +63,15 @@ with no ECO at all reached only 10% of its first pass in 7:42 at 4 threads (8.6 
 DEF, in which every other net is held as special wiring, and copies their wiring back into
 the database.
 
-================================================  =======  =======  ==========================
-Try                                               Nets     LVS      Sign-off routing check
-================================================  =======  =======  ==========================
-touched nets (and one neighbour of a router       87       7 shorts 10 shorts on M2
+================================================  =======  ========  ==========================
+Try                                               Nets     LVS       Sign-off routing check
+================================================  =======  ========  ==========================
+touched nets (and one neighbour of a router       87       7 shorts  10 shorts on M2
 violation)
-and nets with M1 or M2 wiring over a new cell     182      clean    52 corner spacing markers
-and held nets with corner spacing markers          235      clean    see below
+and nets with M1 or M2 wiring over a new cell     182      clean     52 corner spacing markers
+and held nets with corner spacing markers         235      clean     see below
 against new wiring (three more tries)
-================================================  =======  =======  ==========================
+================================================  =======  ========  ==========================
 
 The shorts came from held wiring over the filler sites that the new flops took, whose M1
 and M2 obstructions it then crossed. The router does not hold its wiring to the corner

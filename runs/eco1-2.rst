@@ -119,16 +119,19 @@ by its content hashes, so none ran again)::
     PASS: outline, macro placement and power grid match    (base against ECO 1)
 
 For the ECO 1 revision: ``routing`` found no rule violation, open or short in 55,084 signal
-nets, and the DRC deck nothing in its 59 sampled windows. ``frozen`` passed pins, pin order,
-outline, placement and clock tree, with 41 cells added, 68 resized (the threshold swaps), 0
-moved or removed, and 35,433 nets whose wiring changed (no bound). ``slack``: setup +2.5 ps at
-SS (``access_pipeline.request_chunk[0]`` to ``p2_changed[0]``), hold +9.8 ps at SS and
-+2.4 ps at FF (a scan shift path into ``slice[3].datapath.ram.wdata[130]``). Port flops lie
-within 40.0 ps of the ``clk`` mean (limit 52.1 ps). IR drop 2.27% on VDD and 1.07% on VSS,
-power 83.6 mW on the workload run. ``bench`` and ``gatesim`` passed all 12 runs on the RTL
-and both netlists, ``coverage`` 99.80% of lines and 99.58% of branches, ``mutants`` 29 of 30
-and 18 of 20. The own checks shifted all 16 chains, found no control output unknown after
-reset, and an SLVT share of 3.67%.
+nets, and the DRC deck nothing in its 59 sampled windows. ``frozen`` passed pins, pin
+order, outline, placement and clock tree, with 41 cells added, 68 resized (the threshold
+swaps), 0 moved or removed, and 35,433 nets whose wiring changed (no bound). ``slack``:
+setup +2.5 ps at SS (``access_pipeline.request_chunk[0]`` to ``p2_changed[0]``), +166.8 ps
+at TT and +245.3 ps at FF, hold +9.8 ps at SS and +2.4 ps at FF (a scan shift path into
+``slice[3].datapath.ram.wdata[130]``). Port flops lie within 40.0 ps of the ``clk`` mean
+(limit 52.1 ps). IR drop 2.27% on VDD and 1.07% on VSS, power 83.6 mW on the workload run.
+``bench`` and ``gatesim`` passed all 12 runs on the RTL and both netlists, with 1,000
+requests accepted, 16,000 load bytes and 165 store misses a kilocycle in the workload run,
+and 1,000 accepted a kilocycle with merging off. The resynthesis of the patched RTL that
+``equiv`` proves the layout against has 48,355 cells. ``coverage`` 99.80% of lines and
+99.58% of branches, ``mutants`` 29 of 30 and 18 of 20. The own checks shifted all 16
+chains, found no control output unknown after reset, and an SLVT share of 3.67%.
 
 ==========  ==========  ===========  ===========  ======  ==========  ===============  ======
 Run         Setup SS    Hold SS      Hold FF      Cells   Area (um2)  Router markers   DRC
@@ -143,3 +146,7 @@ removed. Setup at SS has 2.5 ps of margin after 70 threshold swaps, against 10.5
 50 swaps in eco1-1, and the worst path is no longer the P1 path through the ECO's gates.
 The layout picture with the new cells marked (``runs/eco1_cells.png``) is unchanged, since
 the placement is eco1-1's.
+
+The base revision's and the final drop's benches differ from those of their closing runs
+(signoff-4, signoff-f1) only in the base case ``change_before_fill_victim``, which accepts
+either order since 4c6b51d. Both passed with it in this run.

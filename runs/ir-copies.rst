@@ -53,7 +53,8 @@ across the gaps between the macros and down to the feed rows, but M5 straps of 0
 little beside M7.
 
 The flow now builds grid B (commit ca48dd9). The M7 straps, which are also the block's
-supply pins, stand every 1.8 um, VDD and VSS alternating, and the sign-off configurations'
-feed points are written by ``scripts/supply_sources.py`` from the core area. The straps
-take about a third of the M7 tracks, where the signoff-3 route had 19.6 mm of signal wire
-on M7 out of 468 mm. The grid is judged by the next full route and its sign-off run.
+supply pins, stand every 1.8 um, VDD and VSS alternating, with four VDD straps over the tag
+macro stack. The sign-off configurations' feed points are written by
+``scripts/supply_sources.py`` from the core area. The straps take about a third of the M7
+tracks, where the signoff-3 route had 19.6 mm of signal wire on M7 out of 468 mm. The grid
+is judged by the next full route and its sign-off run.

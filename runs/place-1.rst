@@ -4,8 +4,9 @@ place-1: first placement of the full RTL
 
 The RTL of f98facd (45,972 cells at synthesis, ``WAYS`` = 4) went through synthesis, the
 floorplan, the scan swap, global placement, chain stitching, ``repair_design`` and detailed
-placement at 8 threads. Timing was read at the slow corner with placement parasitics and
-ideal clocks. No ``repair_timing`` ran.
+placement at 8 threads. The same RTL synthesized with ``WAYS`` = 3 has 36,441 cells. Timing
+was read at the slow corner with placement parasitics and ideal clocks. No
+``repair_timing`` ran.
 
 The report gave::
 

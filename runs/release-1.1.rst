@@ -38,3 +38,19 @@ their stage hashes, which cover every input's content, were current, and sign-of
 their views equal to the committed ones. A checkout in another folder that reuses a build
 folder rebuilds the final drop (see the README's open items), so the run was made in the
 project's own folder.
+
+CI time
+-------
+
+``make ci`` (the three revisions' tests, the flows of base and final drop through
+placement, and the ECO 1 revision's early check, side by side) ran from a fresh clone with
+an empty ``HOME``, on this 15-core machine with no other job running, and exited 0:
+
+=========  ======================================  ==================
+Commit     Tests                                   Time
+=========  ======================================  ==================
+4c42430    one after the other                     29.8 min
+4c42430    the ECO 1 revision's as a job of its    16.9 min (1,012 s)
+           own
+8676f31    as at 4c42430                           18.3 min (1,100 s)
+=========  ======================================  ==================

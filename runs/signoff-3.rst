@@ -7,7 +7,7 @@ eviction tree, the tag macro straps) went through detailed routing, the new ECO 
 finish stage and ``make signoff-base SIGNOFF_ARGS=--record``, at 8 threads (flow of
 3eb4216 for the ECO stage, 3dbc8ab before it, RTL a09cc7b).
 
-.. image:: routed.png
+.. image:: routed_signoff3.png
 
 Detailed route
 --------------

@@ -85,7 +85,13 @@ SLVT share          4.03%                4.05%                32%
 
 ``runs/signoff.csv`` is written from this run. Coverage (99.75% of lines, 99.48% of
 branches) and mutants (29 of 30, 18 of 20) are those of signoff-3, since the RTL and bench
-did not change.
+did not change. The bench passed 9 of 9 runs on the RTL and both netlists. Of the 86.0 mW
+on the workload run, 67.5 mW is the macros' stated power. The DRC deck ran on its 59
+sampled windows. The die is 208.98 x 139.32 um (29,115.1 um2) and the core 205.848 x
+135.00 um.
+
+The slew swap of the ECO stage is commit a11e9c6, and the views and this run's records are
+commit 008036b, at which the base revision is signed off.
 
 What was not checked or stays weak:
 

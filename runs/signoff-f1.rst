@@ -53,8 +53,9 @@ to R) and no route::
     threshold swaps to slower twins for hold: 2
     written  setup slow +3.4 ps  hold slow +7.8 ps  setup fast +232.4 ps  hold fast +3.0 ps
 
-The base revision's ECO ran again with this script and made the same single slew swap as
-before, since it has no hold miss.
+The hold swaps are commit 0b6e9b3. The base revision's ECO ran again with this script and
+made the same single slew swap as before, since it has no hold miss, and its sign-off
+passed again with this flow.
 
 Sign-off
 --------
@@ -100,7 +101,8 @@ layout::
     SLVT share 3.54% (limit 32%)
 
 The own checks passed on the final drop (16 chains shifted, no control output unknown
-after reset, SLVT share).
+after reset, SLVT share). The bench passed 9 of 9 runs on the RTL and both netlists, with
+every directed case of review rows R18 to R35. The synthesized netlist has 48,238 cells.
 
 ==================  ===================  ===================  ==========================
 Check               base, signoff-4      final, signoff-f1    Limit
