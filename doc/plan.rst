@@ -1391,8 +1391,8 @@ the figures.
   ``clk`` registers at SS. ``rst_n`` counts from the ``clk`` mean, so its path into the
   counter reads lost those 260 ps and missed by 26.5 ps at global route, although its
   distribution is only two buffers deep. A chain of buffers ahead of the ``reg_clk`` tree
-  brings its mean arrival to within 8 ps of ``clk``'s. The ``CTRL`` bits on their way to
-  ``clk`` then need no large hold delay either. The short ``rst_n`` branches of lever 2
+  brings its mean arrival to within 8 ps of ``clk``'s. The paths from the ``CTRL`` bits back
+  to ``clk`` gain the same margin for hold. The short ``rst_n`` branches of lever 2
   were not needed.
 * SLVT clock tree buffers, for less insertion delay and less derate.
 * The late port registers on branches of their own. The load return registers at the east

@@ -26,8 +26,9 @@ The placed design read +14.2 ps of setup with placement parasitics and ideal clo
 no failing endpoint, against -3.3 ps for the final drop's placement at 1,041.6 ps in the
 same flow. The silent-store detect (``request_chunk[0]`` to ``p2_changed[1]``, 13 levels,
 124 ps of wire) read +47.0 ps. The placed cells are 6,950.6 um2, 46.4% of the core
-outside the macros, 50,546 cells with 2.9% SLVT. The flow's own floorplan check and
-``signoff run --early`` passed on this placement.
+outside the macros, 50,546 cells with 2.9% SLVT. ``make check-floorplan-1066`` measured
+the scan netlist at 46.23% of the core outside the macros, within its 48 +/- 2% band, and
+passed with all 16 chains, and ``signoff run --early`` passed on this placement.
 
 Clock tree and global route (grade-1 to grade-5)
 ------------------------------------------------
