@@ -85,6 +85,8 @@ Records:
 * ``ir-copies.rst``: where the drop at the tag macros lies, and three supply grids tried on
   copies of signoff-3's route
 * ``grt-f1.rst``: the final drop through placement, the clock tree and global routing
+* ``rebuild-1.rst``: stage hashes named from the checkout, and the final drop rebuilt to the
+  same figures
 * ``grade-1.rst``: the 1,066 MHz grade through global routing: RVT logic barred, the
   ``reg_clk`` tree delayed to ``clk``'s, SLVT tree buffers and the late port registers' own
   branches (grade-1 to grade-5, grade-x)

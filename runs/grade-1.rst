@@ -1,6 +1,6 @@
-===================================================================
+==============================================================
 grade-1 to grade-5: the 1,066 MHz grade through global routing
-===================================================================
+==============================================================
 
 These runs take the ECO 1 revision's sources through the released synthesis, floorplan,
 placement and clock scripts at 0.9375 ns, in the flow variant ``final_1066``, at 8 threads
