@@ -27,12 +27,13 @@ FLOW_SDC ?= constraints/makalu_l1d_func.sdc
 # scripts that a variant's own settings add to a stage
 VARIANT_CTS_INPUTS ?=
 VARIANT_GRT_INPUTS ?=
+VARIANT_ECO_INPUTS ?=
 SYNTH_INPUTS = $(FLOW_RTL) flow/synth.tcl $(FLOW_SDC)
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/supplies.tcl flow/place_checks.tcl flow/place_report.tcl
 CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl flow/stage_report.tcl $(VARIANT_CTS_INPUTS)
 GRT_INPUTS = flow/global_route_layers.tcl flow/global_route_report.tcl flow/stage_report.tcl $(VARIANT_GRT_INPUTS)
-ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/stage_report.tcl
+ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/stage_report.tcl $(VARIANT_ECO_INPUTS)
 FINAL_INPUTS = flow/final_summary.tcl flow/stage_report.tcl
 
 .PHONY: synth floorplan place cts grt route eco final core-size check-floorplan check-floorplan-fails FORCE
