@@ -41,6 +41,7 @@ grade-3     a09cc7b+  global route        -1.3      -2.4      +18.1/+8.6   0    
 grade-4     a09cc7b+  global route        +0.5      0         +22.6/+9.7   0         --      7,683.0
 grade-x     a09cc7b+  global route        -0.4      --        +18.1/+2.0   0         --      7,744.3
 grade-5     a09cc7b+  global route        +1.0      0         +21.1/+7.5   0         --      7,671.7
+signoff-g1  a09cc7b+  4 passes, ECO, GDS  +13.7     0         +14.9/+3.7   0         0       7,671.7
 ==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
 
 place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
@@ -87,6 +88,8 @@ Records:
 * ``grt-f1.rst``: the final drop through placement, the clock tree and global routing
 * ``rebuild-1.rst``: stage hashes named from the checkout, and the final drop rebuilt to the
   same figures
+* ``signoff-g1.rst``: the grade's route of grade-5, its timing ECO and sign-off run, with the
+  slew miss on one net and the repair stage that followed
 * ``grade-1.rst``: the 1,066 MHz grade through global routing: RVT logic barred, the
   ``reg_clk`` tree delayed to ``clk``'s, SLVT tree buffers and the late port registers' own
   branches (grade-1 to grade-5, grade-x)

@@ -19,20 +19,20 @@ Figures are from `signoff run` on each revision's extracted full route ([runs/](
 
 | Target | Base (`makalu_l1d`) | Final drop (`makalu_l1d_final`) | ECO 1 (`makalu_l1d_final_eco1`) | 1,066 MHz (`makalu_l1d_1066`) |
 |---|---|---|---|---|
-| Run and commit | signoff-4: RTL a09cc7b, flow a11e9c6, records 008036b | signoff-f1: a09cc7b with `eco/final/rtl.patch`, flow 0b6e9b3, bench 5c3a670 | eco1-2: route scripts ee728d5, signed off at cfa8ae9 | no run yet |
-| Setup at SS 0.63 V 100 C, 5% OCV: 960 MHz (1,041.6 ps), grade 0.9375 ns | +9.9 ps (TT +159.2, FF +229.0) | +3.4 ps (TT +182.1, FF +232.4) | +2.5 ps (TT +166.8, FF +245.3) | open (0.9375 ns) |
-| Hold at SS and FF | +13.8, +2.9 ps | +7.8, +5.6 ps | +9.8, +2.4 ps | open |
-| Cells, about 46,000 | 46,290 synthesized, 50,912 after repair | 48,238, 52,686 | 48,355 resynthesized; 41 added, 68 resized, none moved | open |
-| Utilization of the scan netlist, 44% (final drop near 48%) | 43.8% (place-6) | 46.22% (grt-f1) | as the final drop | open |
-| Outline 1.5:1, die 29,000 to 29,120 um2 | 208.98 x 139.32 um, 29,115.1 um2 | frozen to the base | frozen to the base | open |
-| Port registers within 5% of the period of the clock mean | 45.5 ps (limit 52.1) | 40.1 ps | 40.0 ps | open (limit 46.9 ps) |
-| Load hit latency 5 cycles, array and buffer | 5, 5 | 5, 5 | 5, 5 | open |
-| Throughput, accepted and load bytes a kilocycle (1,000, 16,000) | 1,000, 16,000 | 1,000, 16,000 | 1,000, 16,000; 1,000 with merging off | open |
-| SLVT at most 32% | 4.05% | 3.54% | 3.67% | open |
-| IR drop at most 3%, 4 and 0.6 mW a data and tag macro (grade 4.45 and 0.67 mW) | 2.27% VDD, 1.08% VSS | 2.27%, 1.07% | 2.27%, 1.07% | open |
-| Slew 320 ps, router markers, DRC, LVS | met, 0, clean, clean | met, 0, clean, clean | met, 0, clean, clean | open |
-| Bench runs on RTL and both netlists | 9 of 9 | 9 of 9 | 12 of 12 | open |
-| Coverage 90% of lines and branches; mutants 85% of 30, 70% of 20 | 99.75%, 99.48%; 29, 18 | 99.80%, 99.57%; 29, 18 | 99.80%, 99.58%; 29, 18 | open |
+| Run and commit | signoff-4: RTL a09cc7b, flow a11e9c6, records 008036b | signoff-f1: a09cc7b with `eco/final/rtl.patch`, flow 0b6e9b3, bench 5c3a670 | eco1-2: route scripts ee728d5, signed off at cfa8ae9 | signoff-g1: flow 3d19010, sign-off run at edc3ba2; not signed off (slew) |
+| Setup at SS 0.63 V 100 C, 5% OCV: 960 MHz (1,041.6 ps), grade 0.9375 ns | +9.9 ps (TT +159.2, FF +229.0) | +3.4 ps (TT +182.1, FF +232.4) | +2.5 ps (TT +166.8, FF +245.3) | +13.7 ps (TT +130.1, FF +156.4) at 0.9375 ns |
+| Hold at SS and FF | +13.8, +2.9 ps | +7.8, +5.6 ps | +9.8, +2.4 ps | +14.9, +3.7 ps |
+| Cells, about 46,000 | 46,290 synthesized, 50,912 after repair | 48,238, 52,686 | 48,355 resynthesized; 41 added, 68 resized, none moved | 48,096 synthesized, 52,493 placed |
+| Utilization of the scan netlist, 44% (final drop near 48%) | 43.8% (place-6) | 46.22% (grt-f1) | as the final drop | 46.23% (grade-1) |
+| Outline 1.5:1, die 29,000 to 29,120 um2 | 208.98 x 139.32 um, 29,115.1 um2 | frozen to the base | frozen to the base | pins, pin order and outline frozen to the final drop |
+| Port registers within 5% of the period of the clock mean | 45.5 ps (limit 52.1) | 40.1 ps | 40.0 ps | 35.4 ps (limit 46.9) |
+| Load hit latency 5 cycles, array and buffer | 5, 5 | 5, 5 | 5, 5 | 5, 5 |
+| Throughput, accepted and load bytes a kilocycle (1,000, 16,000) | 1,000, 16,000 | 1,000, 16,000 | 1,000, 16,000; 1,000 with merging off | 1,000, 16,000; 1,000 with merging off |
+| SLVT at most 32% | 4.05% | 3.54% | 3.67% | 6.15% |
+| IR drop at most 3%, 4 and 0.6 mW a data and tag macro (grade 4.45 and 0.67 mW) | 2.27% VDD, 1.08% VSS | 2.27%, 1.07% | 2.27%, 1.07% | 2.51%, 1.19% |
+| Slew 320 ps, router markers, DRC, LVS | met, 0, clean, clean | met, 0, clean, clean | met, 0, clean, clean | 27 pins over at FF (worst 350.1 ps), 0, clean, clean |
+| Bench runs on RTL and both netlists | 9 of 9 | 9 of 9 | 12 of 12 | 12 of 12 |
+| Coverage 90% of lines and branches; mutants 85% of 30, 70% of 20 | 99.75%, 99.48%; 29, 18 | 99.80%, 99.57%; 29, 18 | 99.80%, 99.58%; 29, 18 | 99.80%, 99.58%; 29, 18 |
 
 The macros' timing views are typical-only fakeram views, so every timing figure that
 involves a macro is an estimate.
@@ -49,7 +49,7 @@ RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- The 1,066 MHz grade is not yet closed or signed off.
+- The 1,066 MHz grade is not signed off: in signoff-g1, 27 loads of one net stand up to 30 ps over the 320 ps slew limit. The slew repair stage (`flow/final_1066_slew.tcl`) adds a buffer for that net; its route and sign-off are the next run.
 - The timing ECO's last fallback (sizing and hold buffers) reroutes the whole bank. A full route with frozen placement is the tried way (eco1-2).
 - Sign-off adds each macro's clock power to the specification's, so the IR figures are pessimistic (3.33 mW a tag macro, 6.77 mW a data macro, ir-copies).
 - Only the gate-level runs start from random values, so a bench variable without a start value fails only there (signoff-f1).
