@@ -2,8 +2,11 @@
 # Global routing read no pin over the slew limit, but the extracted route of grade-5 had 27
 # loads of one 95-load net up to 30 ps over the 320 ps limit, and its driver was already the
 # strongest cell of its footprint. Each net with a pin over the limit after extraction gets a
-# second buffer for the half of its loads farthest from the driver, and the changed nets are
-# routed again in place. The timing ECO then runs on this database.
+# second buffer for the half of its loads farthest from the driver. The bank is then routed
+# again in full with placement frozen, as the ECO 1 revision's route is, because the router
+# restarted in place on a routed bank reworked about a thousand places and did not converge
+# (signoff-3, and this stage's first version in run signoff-g1). The timing ECO then runs on
+# this database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -34,10 +37,9 @@ puts $report "nets with a pin over the slew limit: [dict size $nets]"
 
 if {[dict size $nets]} {
   remove_fillers
-  global_route -start_incremental
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation]]
+    dict set before [$inst getName] [list {*}[$inst getOrigin] [$inst getOrient]]
   }
 
   set index 0
@@ -83,7 +85,7 @@ if {[dict size $nets]} {
     incr index
   }
 
-  # only the new buffers move
+  # only the new buffers are placed
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus LOCKED
@@ -95,58 +97,55 @@ if {[dict size $nets]} {
       $inst setPlacementStatus PLACED
     }
   }
-
-  # the split nets and the nets of any moved cell lose their wires and are routed again
-  set changed {}
+  set placed {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation]]} {
+    dict set placed [$inst getName] [list {*}[$inst getOrigin] [$inst getOrient]]
+  }
+
+  # every signal net is routed again, with the flow's layers and router settings
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-  puts $report "nets routed again: [dict size $changed]"
-  dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    $net clearGuides
   }
-  global_route -end_incremental
+  set_thread_count $::env(NUM_CORES)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-  # as in the timing ECO: a pin without an access point takes its cell's nets with it
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_slew_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output -> cell_name]} {
-      error $message
-    }
-    set inst [$block findInst $cell_name]
-    puts $report "router attempt $attempt: no access point on $cell_name, whose nets are routed again"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_slew_congestion.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_slew_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/5_4_slew_maze.log -droute_end_iter 64 -verbose 1 \
+    -drc_report_iter_step 5
   set violations [detailed_route_num_drvs]
   puts $report "router violations: $violations"
   if {$violations} {
+    close $report
+    write_db $::env(RESULTS_DIR)/5_4_slew_failed.odb
     error "final_1066_slew: $violations router violations remain"
+  }
+
+  # no instance moved in the route
+  set moved {}
+  dict for {name location} $placed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [list {*}[$inst getOrigin] [$inst getOrient]] ne $location} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    error "final_1066_slew: instances moved in the route: [join [lrange $moved 0 19] {, }]"
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+  if {![design_is_routed]} {
+    error "final_1066_slew: the design has unrouted nets"
+  }
 }
 close $report
 orfs_write_db $::env(RESULTS_DIR)/5_4_routed.odb
