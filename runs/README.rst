@@ -86,13 +86,6 @@ Records:
 * ``ir-copies.rst``: where the drop at the tag macros lies, and three supply grids tried on
   copies of signoff-3's route
 * ``grt-f1.rst``: the final drop through placement, the clock tree and global routing
-* ``rebuild-1.rst``: stage hashes named from the checkout, and the final drop rebuilt to the
-  same figures
-* ``signoff-g1.rst``: the grade's route of grade-5, its timing ECO and sign-off run, with the
-  slew miss on one net and the repair stage that followed
-* ``grade-1.rst``: the 1,066 MHz grade through global routing: RVT logic barred, the
-  ``reg_clk`` tree delayed to ``clk``'s, SLVT tree buffers and the late port registers' own
-  branches (grade-1 to grade-5, grade-x)
 * ``grt-2.rst``: cell padding, routing layer capacity and delay cells for hold, through
   placement, the clock tree and global routing (place-6, cts-2, grt-2)
 * ``eco1-1.rst``: the ``CTRL[3]`` merge disable as a functional ECO on the final drop's
@@ -104,3 +97,10 @@ Records:
   sign-off of all three revisions
 * ``release-1.1.rst``: ``signoff run --release`` on all three revisions, and the time of CI
   from a fresh clone
+* ``rebuild-1.rst``: stage hashes named from the checkout, and the final drop rebuilt to the
+  same figures
+* ``grade-1.rst``: the 1,066 MHz grade through global routing: RVT logic barred, the
+  ``reg_clk`` tree delayed to ``clk``'s, SLVT tree buffers and the late port registers' own
+  branches (grade-1 to grade-5, grade-x)
+* ``signoff-g1.rst``: the grade's route of grade-5, its timing ECO and sign-off run, with the
+  slew miss on one net and the repair stage that followed

@@ -36,6 +36,11 @@ exactly the figures of signoff-f1::
     written  setup slow +3.4 ps  hold slow +7.8 ps  setup fast +232.4 ps  hold fast +3.0 ps
 
 So the flow repeats exactly at its pinned thread count across the change. Sign-off was not
-run on the rebuilt database in this session. The ECO 1 revision's rebuild (its netlist
-change, the full route with frozen placement, the timing ECO and the finish) was still
-running when this record was written.
+run on the rebuilt database in this session.
+
+The ECO 1 revision's rebuild redid its netlist change, and its full route with frozen
+placement was killed by the kernel for memory (make's ``Error 137``) about 1 h 45 min in,
+when the grade's slew repair route and the grade's sign-off run ran beside it on the
+47 GB machine. The rebuild had been started with the lowest priority for that
+case. Its route, timing ECO and finish run again with the next ``make signoff``, whose stage
+hashes start them from the route.

@@ -65,5 +65,17 @@ Slew repair
 A stage of the grade's own now runs between the route and the timing ECO
 (``flow/final_1066_slew.tcl``). It extracts the route, and each net with a pin over the limit
 gets a second buffer of the driver's kind for the farther half of its loads, placed at their
-centre. Only the new buffers are placed, and the changed nets are routed again in place
-before the timing ECO runs as released.
+centre with every other cell locked.
+
+Its first version routed the changed nets again in place, as the timing ECO's fallback does.
+The router, restarted on the routed bank, reworked far more than the split net, and stopped
+in its third pass, as it did in signoff-3::
+
+    [INFO DRT-0199]   Number of violations = 1048.
+    [INFO DRT-0199]   Number of violations = 977.
+    [ERROR DRT-1231] Pin slice\[1\].datapath.row_read\[100\]$_DFF_P_/SE does not have access point
+
+That run was stopped. The stage now routes the whole bank again with placement frozen after
+the split, the method that closed the ECO 1 revision's route (eco1-2) in 1 h 50 min. That
+route, the timing ECO after it and the sign-off of the result have not run yet, so the grade
+is not signed off, and its slew rows stay in ``signoff/pending``.
