@@ -1402,7 +1402,11 @@ the figures.
   the net above.
 
 No RTL patch was needed. At global route every family of the table met, the silent-store
-detect by +4.0 ps and the P1 compare to the clock-gate enables by +2.6 ps.
+detect by +4.0 ps and the P1 compare to the clock-gate enables by +2.6 ps. After the route
+and the timing ECO, sign-off read +13.7 ps of setup at SS and +3.7 ps of hold at FF
+(signoff-g1). It also found one 95-load net 30 ps over the slew limit, which global routing
+had not shown, so the grade has a slew repair stage of its own between the route and the
+timing ECO.
 
 The flow leaves ``scan_en`` free so that hold repair also sees the shift paths, and with
 it free the ``scan_in`` ports reach the scan-data pins with half a ``clk`` period left.

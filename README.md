@@ -49,7 +49,8 @@ RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- The 1,066 MHz grade is not signed off: in signoff-g1, 27 loads of one net stand up to 30 ps over the 320 ps slew limit. The slew repair stage (`flow/final_1066_slew.tcl`) adds a buffer for that net; its route and sign-off are the next run.
+- The 1,066 MHz grade is not signed off. Its sign-off run signoff-g1 fails only on slew: 27 loads of one 95-load net stand up to 30 ps over 320 ps. The grade's slew repair stage (`flow/final_1066_slew.tcl`) now splits that net and routes the bank again with placement frozen; that route (about 2 h) and its sign-off have not run yet.
+- The stage hashes now name sources from the checkout (rebuild-1). The final drop was rebuilt under them to the released figures, and the ECO 1 revision's rebuild, killed for memory, runs again with the next `make signoff`.
 - The timing ECO's last fallback (sizing and hold buffers) reroutes the whole bank. A full route with frozen placement is the tried way (eco1-2).
 - Sign-off adds each macro's clock power to the specification's, so the IR figures are pessimistic (3.33 mW a tag macro, 6.77 mW a data macro, ir-copies).
 - Only the gate-level runs start from random values, so a bench variable without a start value fails only there (signoff-f1).
