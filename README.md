@@ -60,7 +60,7 @@ RTL change needs a reason from a report, a review or a failing test.
 - The bench never runs shift mode, `WAYS` = 3 or a counter wrap. `scripts/scan_shift.py` shifts the chains on the netlist instead.
 - Port register skew and the load latency are held by `signoff`'s clocks check and goals, with no script of ours.
 - Base hold at FF has 2.9 ps of margin, and its port flops sit 6.6 ps under their limit (signoff-4). ECO 1 has 2.5 ps of setup at SS and 2.4 ps of hold at FF (eco1-2).
-- `make ci` ran 18.3 minutes from a fresh clone at 8676f31 (release-1.1).
+- `make ci` ran 20.0 minutes (1,202 s, exit 0) from a fresh clone at 0f3e875 with an empty HOME, with the grade's lock, design and bench checks and its flow through placement added (18.3 minutes at 8676f31).
 - The final drop's 165 store misses a kilocycle have no bound, since the specification gives none.
 - The LEF and Liberty views are committed under `views/`, and sign-off holds them equal to rebuilt ones.
 - The ECO 1 script finds the nets to gate by random simulation, so a change of the final drop's synthesis can make it gate other nets, which equivalence then judges.
