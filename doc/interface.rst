@@ -34,7 +34,10 @@ scan              north  shift only   3 ns in and out      ``scan_*``
 ================  =====  ===========  ===================  ===============================
 
 ``clk`` runs at 960 MHz (1,041.6 ps). ``reg_clk`` runs at exactly twice that period,
-with its rising edges aligned with every other ``clk`` rising edge.
+with its rising edges aligned with every other ``clk`` rising edge. The 1,066 MHz grade
+runs ``clk`` at 937.5 ps and ``reg_clk`` at 1,875 ps, with the same port budgets, and is
+seen at its pins exactly as the ECO 1 revision, since it is built from the same sources
+and runs the same testbench.
 
 In the signal tables, "in" and "out" are seen from the bank.
 
