@@ -52,6 +52,7 @@ RTL change needs a reason from a report, a review or a failing test.
 - The 1,066 MHz grade is not signed off. Its sign-off run signoff-g1 fails only on slew: 27 loads of one 95-load net stand up to 30 ps over 320 ps. The grade's slew repair stage (`flow/final_1066_slew.tcl`) now splits that net and routes the bank again with placement frozen; that route (about 2 h) and its sign-off have not run yet.
 - The stage hashes now name sources from the checkout (rebuild-1). The final drop was rebuilt under them to the released figures, and the ECO 1 revision's rebuild, killed for memory, runs again with the next `make signoff`.
 - The timing ECO's last fallback (sizing and hold buffers) reroutes the whole bank. A full route with frozen placement is the tried way (eco1-2).
+- The grade's functional SDC is a copy of the released one with the grade's period and the `scan_in` setup cut, because a variable in the released file would change the 960 MHz revisions' synthesis hash and rebuild the base revision. The grade's hold at FF has 3.7 ps of margin (signoff-g1).
 - Sign-off adds each macro's clock power to the specification's, so the IR figures are pessimistic (3.33 mW a tag macro, 6.77 mW a data macro, ir-copies).
 - Only the gate-level runs start from random values, so a bench variable without a start value fails only there (signoff-f1).
 - Three mutants survive in the base revision and the final drop. By our reasoning none can change an output (function-1).
