@@ -93,6 +93,34 @@ final-bench-sim: final-bench-build
 	done <<< "$$runs"; \
 	exit $$status
 
+# The held-line wait runs again with three ways, in a bench build of its own.
+FINAL_WAYS3_DIR := $(FINAL_DIR)/bench_ways3
+FINAL_WAYS3_BIN := $(FINAL_WAYS3_DIR)/obj/makalu_l1d_tb
+WAYS3_RUNS := +test=held_wait_own_fill +test=held_wait_fill_stream +test=held_wait_stale_victim
+
+.PHONY: final-bench-ways3
+
+$(FINAL_WAYS3_BIN): $(FINAL_CELLS) $(wildcard $(FINAL_SRC)/design.json $(FINAL_SRC)/rtl/*.sv $(FINAL_SRC)/tb/*.sv $(FINAL_SRC)/macros/*.sv)
+	@mkdir -p $(FINAL_WAYS3_DIR)
+	cd $(FINAL_SRC) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -DMAKALU_TB_WAYS=3 \
+	  --top-module $$($(FINAL_ENTRY) bench top) -Mdir $(CURDIR)/$(FINAL_WAYS3_DIR)/obj -o makalu_l1d_tb \
+	  $$($(FINAL_ENTRY) bench files) $$($(FINAL_ENTRY) files) $(FINAL_MACROS) \
+	  $(CURDIR)/$(FINAL_CELLS) > $(CURDIR)/$(FINAL_WAYS3_DIR)/build.log 2>&1
+
+final-bench-ways3: final-src $(FINAL_CELLS)
+	@$(MAKE) --no-print-directory $(FINAL_WAYS3_BIN)
+	@status=0; \
+	for run in $(WAYS3_RUNS); do \
+	  name=$$(echo $$run | sed 's/^+//'); \
+	  (cd $(FINAL_SRC) && timeout $(FINAL_BENCH_TIMEOUT) $(CURDIR)/$(FINAL_WAYS3_BIN) $$run +period_ns=$(BENCH_PERIOD)) \
+	    > $(FINAL_WAYS3_DIR)/$$name.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(FINAL_WAYS3_DIR)/$$name.log | tail -1); \
+	  cycles=$$(sed -n 's/^FIGURE cycles //p' $(FINAL_WAYS3_DIR)/$$name.log | tail -1); \
+	  printf '%-32s %-11s %7s cycles, WAYS = 3\n' "$$name" "$${verdict:-NO VERDICT}" "$$cycles"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
 # function checks of the final drop through its own configuration
 test-final: final-src
 	signoff run $(FINAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-final-function

@@ -68,6 +68,33 @@ final-eco1-bench-sim: final-eco1-bench-build
 	done <<< "$$runs"; \
 	exit $$status
 
+# the held-line wait runs with three ways, as for the final drop
+ECO1_WAYS3_DIR := $(ECO1_DIR)/bench_ways3
+ECO1_WAYS3_BIN := $(ECO1_WAYS3_DIR)/obj/makalu_l1d_tb
+
+.PHONY: final-eco1-bench-ways3
+
+$(ECO1_WAYS3_BIN): $(FINAL_CELLS) $(wildcard $(ECO1_SRC)/design.json $(ECO1_SRC)/rtl/*.sv $(ECO1_SRC)/tb/*.sv $(ECO1_SRC)/macros/*.sv)
+	@mkdir -p $(ECO1_WAYS3_DIR)
+	cd $(ECO1_SRC) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -DMAKALU_TB_WAYS=3 \
+	  --top-module $$($(ECO1_ENTRY) bench top) -Mdir $(CURDIR)/$(ECO1_WAYS3_DIR)/obj -o makalu_l1d_tb \
+	  $$($(ECO1_ENTRY) bench files) $$($(ECO1_ENTRY) files) $(FINAL_MACROS) \
+	  $(CURDIR)/$(FINAL_CELLS) > $(CURDIR)/$(ECO1_WAYS3_DIR)/build.log 2>&1
+
+final-eco1-bench-ways3: final-eco1-src $(FINAL_CELLS)
+	@$(MAKE) --no-print-directory $(ECO1_WAYS3_BIN)
+	@status=0; \
+	for run in $(WAYS3_RUNS); do \
+	  name=$$(echo $$run | sed 's/^+//'); \
+	  (cd $(ECO1_SRC) && timeout $(FINAL_BENCH_TIMEOUT) $(CURDIR)/$(ECO1_WAYS3_BIN) $$run +period_ns=$(BENCH_PERIOD)) \
+	    > $(ECO1_WAYS3_DIR)/$$name.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO1_WAYS3_DIR)/$$name.log | tail -1); \
+	  cycles=$$(sed -n 's/^FIGURE cycles //p' $(ECO1_WAYS3_DIR)/$$name.log | tail -1); \
+	  printf '%-32s %-11s %7s cycles, WAYS = 3\n' "$$name" "$${verdict:-NO VERDICT}" "$$cycles"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
 # function checks of the ECO 1 revision through its own configuration
 test-final-eco1: final-eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-final-eco1-function

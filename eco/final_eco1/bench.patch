@@ -1,55 +1,22 @@
---- a/tb/makalu_tb_pkg.sv
-+++ b/tb/makalu_tb_pkg.sv
-@@ -18,6 +18,7 @@
-   localparam logic [11:0] REGISTER_COUNTERS = 12'h100;
-   localparam logic [31:0] ID_VALUE = 32'h4D4C_0100 + WAYS;
-   localparam logic [31:0] FINAL_ID_VALUE = 32'h4D4C_0200 + WAYS;
-+  localparam logic [31:0] ECO1_ID_VALUE = 32'h4D4C_0300 + WAYS;
-   localparam int COUNTERS = 11;
-   localparam logic [1:0] RESP_OKAY = 2'b00;
-   localparam logic [1:0] RESP_SLVERR = 2'b10;
-@@ -72,6 +73,10 @@
-   localparam logic [7:0] TIMING_AFTER_REQUEST = 8'd2;
-   localparam logic [7:0] TIMING_IN_GAP = 8'd3;
-   localparam logic [7:0] TIMING_AFTER_FILL = 8'd4;
-+  // ECO 1: offered in the gap of a fill to its own set and decided after that fill
-+  localparam logic [7:0] TIMING_IN_GAP_OF_SET = 8'd5;
-+  // ECO 1: taken in the cycle in which axi_bvalid rises, or that many cycles later
-+  localparam logic [7:0] TIMING_AT_BVALID = 8'd6;
- 
-   // expected outcome of a request
-   localparam logic [1:0] EXPECT_MISS = 2'd0;
-@@ -84,6 +89,9 @@
-   localparam int READ_DELTA = 1;
-   localparam int READ_STALLS = 2;
- 
-+  // flags of register writes in case files: the complement of the data on the pins while W is idle
-+  localparam int WRITE_OTHER_DATA = 2;
-+
-   typedef struct packed {
-     logic         write;
-     logic [39:0]  address;
-@@ -113,6 +121,7 @@
-     logic         deferred;
-     logic [3:0]   answer_cycle;
-     logic         after_fill;
-+    logic         setting_dependent;
-   } response_t;
- 
-   typedef struct packed {
-@@ -154,7 +163,8 @@
-     STORE_ZERO,
-     STORE_OPEN,
-     STORE_OPEN_FULL,
--    STORE_WAIT
-+    STORE_WAIT,
-+    STORE_REFUSED
-   } store_decision_t;
- 
-   typedef struct packed {
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -64,7 +64,10 @@
+       "+test=workload",
+       "+test=held_wait_own_fill",
+       "+test=held_wait_fill_stream",
+-      "+test=held_wait_stale_victim"
++      "+test=held_wait_stale_victim",
++      "+test=random +seed=4 +merge_off",
++      "+test=random +seed=5 +merge_off",
++      "+test=switch"
+     ]
+   },
+   "spec": "doc/plan.rst",
+diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
 --- a/tb/makalu_l1d_tb.sv
 +++ b/tb/makalu_l1d_tb.sv
-@@ -115,6 +115,8 @@
+@@ -117,6 +117,8 @@
    string       test_name;
    string       revision_name;
    bit          final_drop = 1'b0;
@@ -58,7 +25,7 @@
    int          counter_count = 0;
    int unsigned seed;
    bit          ways_stress;
-@@ -244,6 +246,25 @@
+@@ -246,6 +248,25 @@
    bit           store_fetch = 1'b0;
    int           fetch_latency = 0;
  
@@ -84,7 +51,7 @@
    // A store whose order against a fill is free stays undecided until the bank shows the order. An
    // eviction or the store's response puts the store first, and the fill's last beat puts the fill first.
    logic         free_order = 1'b0;
-@@ -704,6 +725,12 @@
+@@ -731,6 +752,12 @@
        group_off_write_back();
        return STORE_HIT;
      end
@@ -97,7 +64,7 @@
      index = record_index(line);
      if (index >= 0) begin
        merge_held(index, chunk, enables, wdata);
-@@ -745,7 +772,11 @@
+@@ -772,7 +799,11 @@
      store_decision_t decision;
      response_t       entry;
      int              position;
@@ -109,7 +76,7 @@
      position = find_response(store_queue, id);
      if (position < 0) begin
        fail($sformatf("model: store %h accepted in cycle %0d is not outstanding", line_of(request.address), id));
-@@ -761,8 +792,9 @@
+@@ -788,8 +819,9 @@
      end
      entry.deferred = (decision == STORE_WAIT);
      entry.hit = (decision == STORE_HIT);
@@ -120,7 +87,7 @@
        STORE_OPEN: entry.answer_cycle = 4'd3;
        default: entry.answer_cycle = 4'd0;
      endcase
-@@ -823,7 +855,39 @@
+@@ -850,7 +882,39 @@
    endfunction
  
    function automatic bit holding_requests();
@@ -161,7 +128,7 @@
    endfunction
  
    // A fill taken while the store is undecided goes into the model after the decision, in the order
-@@ -944,6 +1008,11 @@
+@@ -971,6 +1035,11 @@
    function automatic void check_request_timing(request_t request);
      int unsigned elapsed;
      string       reference;
@@ -173,7 +140,7 @@
      case (request.timing)
        TIMING_AFTER_BEAT0: begin
          elapsed = cycle - beat0_cycle;
-@@ -979,6 +1048,8 @@
+@@ -1006,6 +1075,8 @@
      check_request_timing(request);
      last_accept_cycle = cycle;
      head_offered = 1'b0;
@@ -182,7 +149,7 @@
      behind = holding_requests() || (final_drop && waiting_released);
      entry = '0;
      entry.either = in_window(line) && !behind;
-@@ -998,6 +1069,10 @@
+@@ -1025,6 +1096,10 @@
        fail($sformatf("stimulus: request to line %h while a fill to its set is open", line));
      if (!entry.either && either_line_pending(line))
        fail($sformatf("stimulus: request to line %h behind an unresolved store", line));
@@ -193,7 +160,7 @@
      if (enables_settle != 0) begin
        mark_uncertain(COUNT_BUFFER_LOADS);
        mark_uncertain(COUNT_WRITEBACKS);
-@@ -1165,6 +1240,10 @@
+@@ -1296,6 +1371,10 @@
      end
      if (free_store_valid && store_queue[0].accepted == free_store_id)
        resolve_free_store(1'b0);
@@ -204,7 +171,7 @@
      entry = store_queue[0];
      if (entry.deferred) begin
        fail($sformatf("store %h.%0d answered before it could be decided", entry.line, entry.chunk));
-@@ -1238,6 +1317,8 @@
+@@ -1369,6 +1448,8 @@
      expected = evict_queue[0];
      if (evict_addr != expected.line)
        fail($sformatf("evict_addr %h, expected %h", evict_addr, expected.line));
@@ -213,7 +180,7 @@
      if (evict_last != evict_beat)
        fail($sformatf("evict_last %0d on beat %0d of %h", evict_last, evict_beat, expected.line));
      if (evict_data != expected.data[256*evict_beat +: 256])
-@@ -1350,6 +1431,10 @@
+@@ -1538,6 +1619,10 @@
        if (free_store_valid)
          resolve_free_store(1'b1);
        waiting_released = 1'b0;
@@ -224,7 +191,7 @@
        total_fills += !fill_job.tail;
        fill_opened = 1'b0;
        window_active = 1'b0;
-@@ -1464,6 +1549,11 @@
+@@ -1652,6 +1737,11 @@
    function automatic void request_fill(response_t entry, logic write);
      fill_job_t job;
      request_t  replay;
@@ -236,7 +203,7 @@
      // the final drop performs the store, and the core must fetch the line with ownership
      if (final_drop && write) begin
        if (ownership_fill_pending(entry.line))
-@@ -1501,6 +1591,61 @@
+@@ -1689,6 +1779,61 @@
      replay_queue.push_back(replay);
    endfunction
  
@@ -298,7 +265,7 @@
    // random traffic
  
    function automatic logic [31:0] pool_line(int set_pick, int tag_pick);
-@@ -1542,7 +1687,7 @@
+@@ -1730,7 +1875,7 @@
        if (!line_has_fill(line) && !set_blocked(set_of_line(line))) begin
          request = replay_queue[i];
          replay_queue.delete(i);
@@ -307,7 +274,7 @@
          return;
        end
      end
-@@ -1558,7 +1703,7 @@
+@@ -1746,7 +1891,7 @@
        for (int i = 0; i < pool_set_count; i++)
          if (pool_sets[i] == model_buffer_set) begin
            line = pool_line(i, random_below(pool_tag_count));
@@ -316,7 +283,7 @@
            return;
          end
      end
-@@ -1566,7 +1711,7 @@
+@@ -1754,7 +1899,7 @@
        set_pick = random_below(pool_set_count);
        if (!set_blocked(pool_sets[set_pick])) begin
          line = pool_line(set_pick, random_below(pool_tag_count));
@@ -325,7 +292,7 @@
          return;
        end
      end
-@@ -1601,6 +1746,17 @@
+@@ -1789,6 +1934,17 @@
      logic reset_now;
      reset_now = !rst_n;
  
@@ -343,7 +310,7 @@
      // readiness
      if (clk_checks_on) begin
        if (reset_now && req_ready)
-@@ -1698,13 +1854,19 @@
+@@ -1888,13 +2044,19 @@
      end
  
      // next inputs
@@ -364,7 +331,7 @@
          fail($sformatf("stimulus: request to %h offered outside the gap between two fill beats",
                         line_of(issue_queue[0].address)));
        head_offered = 1'b1;
-@@ -1749,6 +1911,8 @@
+@@ -1941,6 +2103,8 @@
      quiet_cycles = 0;
      window_active = 1'b0;
      window_victim_valid = 1'b0;
@@ -373,7 +340,7 @@
  
      // the L2 keeps offering what it has not handed over, so a second beat arrives alone and is dropped
      if (fill_phase == FILL_GAP || fill_phase == FILL_BEAT1) begin
-@@ -1784,10 +1948,10 @@
+@@ -1976,10 +2140,10 @@
      read_expect = '0;
      read_mask = '1;
      if (address == REGISTER_ID) begin
@@ -386,7 +353,7 @@
      end else if (address == REGISTER_STATUS) begin
        read_expect = {31'd0, init_done_seen && rst_n};
        read_mask = '0;
-@@ -1834,7 +1998,9 @@
+@@ -2026,7 +2190,9 @@
    function automatic void finish_register_write();
      if (axi_job.address != REGISTER_CTRL || !axi_job.strobes[0] || axi_bresp != RESP_OKAY)
        return;
@@ -397,7 +364,7 @@
      if (model_count_enable != ctrl_value[2])
        count_enable_settle = 16;
      model_group_enable = ctrl_value[0];
-@@ -1928,6 +2094,8 @@
+@@ -2120,6 +2286,8 @@
      end
      if (aw_fire || w_fire)
        b_samples = 0;
@@ -406,7 +373,7 @@
      if (trace && (aw_fire || w_fire || ar_fire))
        $display("%0d register %s%s%s %h", cycle, aw_fire ? "address " : "", w_fire ? "data " : "",
                 ar_fire ? "read " : "", axi_job.address);
-@@ -1959,6 +2127,8 @@
+@@ -2151,6 +2319,8 @@
        if (!ctrl_value[2] || (ctrl_write_in_flight && !axi_job.data[2]))
          count_enable_settle = 16;
        ctrl_value = 32'h7;
@@ -415,7 +382,7 @@
        model_group_enable = 1'b1;
        model_bypass_enable = 1'b1;
        model_count_enable = 1'b1;
-@@ -1985,6 +2155,10 @@
+@@ -2177,6 +2347,10 @@
      drive_awaddr = drive_awvalid ? axi_job.address : 12'(random32());
      drive_wdata = drive_wvalid ? axi_job.data : random32();
      drive_wstrb = drive_wvalid ? axi_job.strobes : 4'(random32());
@@ -426,7 +393,7 @@
      drive_araddr = drive_arvalid ? axi_job.address : 12'(random32());
      drive_awprot = 3'(random32());
      drive_arprot = 3'(random32());
-@@ -2066,7 +2240,8 @@
+@@ -2258,7 +2432,8 @@
      int n;
      n = 0;
      while (issue_queue.size() != 0 || drive_req_valid || quiet_cycles < cycles || axi_busy ||
@@ -436,7 +403,7 @@
        step();
        if (++n > limit) begin
          fail($sformatf("bank not quiet after %0d cycles", limit));
-@@ -2300,7 +2475,7 @@
+@@ -2499,7 +2674,7 @@
            job.expect_response = op[345:344];
            job.expect_data = op[247:216];
            job.mask = op[383:352];
@@ -445,7 +412,7 @@
            axi_queue.push_back(job);
          end
          OP_AXI_SYNC:
-@@ -2368,23 +2543,302 @@
+@@ -2567,23 +2742,302 @@
      if (backpressure)
        request_percent = 65;
      start_up();
@@ -750,7 +717,7 @@
    endtask
  
    // core reset in mid-traffic with a request offered in the reset cycle and after it
-@@ -2564,6 +3018,34 @@
+@@ -2763,6 +3217,34 @@
      random_traffic = 1'b0;
      wait_quiet(8);
      read_counters();
@@ -785,7 +752,7 @@
    endtask
  
    task automatic reg_reset_pulse(int low_cycles);
-@@ -2636,6 +3118,56 @@
+@@ -2835,6 +3317,56 @@
      random_traffic = 1'b0;
      wait_quiet(8);
      read_counters();
@@ -842,7 +809,7 @@
    endtask
  
    // each enable changed over AXI while the set buffer is dirty, with traffic running
-@@ -2769,6 +3301,47 @@
+@@ -2968,6 +3500,47 @@
      read_counters();
      if (final_drop)
        run_store_miss_stream();
@@ -890,7 +857,7 @@
    endtask
  
    // A unit-stride store stream gives a bank four stores to a new line every 16 cycles. Each line
-@@ -2820,9 +3393,11 @@
+@@ -3333,9 +3906,11 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("max_errors=%d", max_errors));
      ways_stress = $test$plusargs("ways_stress");
@@ -903,7 +870,7 @@
      counter_count = final_drop ? COUNTERS : COUNTERS - 1;
      trace = $test$plusargs("trace");
      random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ 32'(test_name.len());
-@@ -2962,7 +3537,7 @@
+@@ -3475,7 +4050,7 @@
    // main
    initial begin
      wait (bench_ready);
@@ -912,25 +879,61 @@
      case (test_name)
        "directed": run_directed();
        "random": run_random();
-@@ -2971,6 +3546,7 @@
-       "enables": run_enables();
-       "registers": run_registers();
-       "workload": run_workload();
+@@ -3487,6 +4062,7 @@
+       "held_wait_own_fill": run_held_wait_own_fill();
+       "held_wait_fill_stream": run_held_wait_fill_stream();
+       "held_wait_stale_victim": run_held_wait_stale_victim();
 +      "switch": run_switch();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
---- a/design.json
-+++ b/design.json
-@@ -61,7 +61,10 @@
-       "+test=reset_reg",
-       "+test=enables",
-       "+test=registers",
--      "+test=workload"
-+      "+test=workload",
-+      "+test=random +seed=4 +merge_off",
-+      "+test=random +seed=5 +merge_off",
-+      "+test=switch"
-     ]
-   },
-   "spec": "doc/plan.rst",
+diff -ruN a/tb/makalu_tb_pkg.sv b/tb/makalu_tb_pkg.sv
+--- a/tb/makalu_tb_pkg.sv
++++ b/tb/makalu_tb_pkg.sv
+@@ -23,6 +23,7 @@
+   localparam logic [11:0] REGISTER_COUNTERS = 12'h100;
+   localparam logic [31:0] ID_VALUE = 32'h4D4C_0100 + WAYS;
+   localparam logic [31:0] FINAL_ID_VALUE = 32'h4D4C_0200 + WAYS;
++  localparam logic [31:0] ECO1_ID_VALUE = 32'h4D4C_0300 + WAYS;
+   localparam int COUNTERS = 11;
+   localparam logic [1:0] RESP_OKAY = 2'b00;
+   localparam logic [1:0] RESP_SLVERR = 2'b10;
+@@ -77,6 +78,10 @@
+   localparam logic [7:0] TIMING_AFTER_REQUEST = 8'd2;
+   localparam logic [7:0] TIMING_IN_GAP = 8'd3;
+   localparam logic [7:0] TIMING_AFTER_FILL = 8'd4;
++  // ECO 1: offered in the gap of a fill to its own set and decided after that fill
++  localparam logic [7:0] TIMING_IN_GAP_OF_SET = 8'd5;
++  // ECO 1: taken in the cycle in which axi_bvalid rises, or that many cycles later
++  localparam logic [7:0] TIMING_AT_BVALID = 8'd6;
+ 
+   // expected outcome of a request
+   localparam logic [1:0] EXPECT_MISS = 2'd0;
+@@ -94,6 +99,9 @@
+   localparam int READ_DELTA = 1;
+   localparam int READ_STALLS = 2;
+ 
++  // flags of register writes in case files: the complement of the data on the pins while W is idle
++  localparam int WRITE_OTHER_DATA = 2;
++
+   typedef struct packed {
+     logic         write;
+     logic [39:0]  address;
+@@ -124,6 +132,7 @@
+     logic         deferred;
+     logic [3:0]   answer_cycle;
+     logic         after_fill;
++    logic         setting_dependent;
+   } response_t;
+ 
+   typedef struct packed {
+@@ -166,7 +175,8 @@
+     STORE_ZERO,
+     STORE_OPEN,
+     STORE_OPEN_FULL,
+-    STORE_WAIT
++    STORE_WAIT,
++    STORE_REFUSED
+   } store_decision_t;
+ 
+   typedef struct packed {
