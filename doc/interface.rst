@@ -70,7 +70,7 @@ Signal             Dir  Width  Meaning
 ``fill_valid``     in   1      a fill beat is offered
 ``fill_ready``     out  1      the bank takes a fill beat at this edge if valid
 ``fill_addr``      in   32     line address bits [39:8] (tag and set)
-``fill_state``     in   2      state of the line: S, E or M
+``fill_state``     in   2      state of the line: S (2'b01), E (2'b10) or M (2'b11)
 ``fill_last``      in   1      0 on beat 0, 1 on beat 1
 ``fill_data``      in   256    32 bytes of the line
 ``evict_valid``    out  1      an eviction beat is offered
@@ -117,7 +117,8 @@ cluster adds the bank number.
 
 A load returns the whole aligned chunk, and ignores ``req_be`` and ``req_wdata``. A store
 writes byte ``i`` of the chunk from ``req_wdata[8i+7:8i]`` where ``req_be[i]`` is 1. A
-store with ``req_be`` = 0 is legal and behaves as a silent store. A fill or eviction beat
+store with ``req_be`` = 0 is legal. It hits or misses by the table below and changes no
+byte, so a hit is a silent store. A fill or eviction beat
 ``b`` carries line bytes ``32b`` to ``32b+31``, with line byte ``32b+i`` on bits
 ``[8i+7:8i]``, so bits [127:0] hold chunk ``2b`` and bits [255:128] chunk ``2b+1``.
 
@@ -158,10 +159,10 @@ any of these holds:
 * six loads are outstanding
 * four stores are outstanding
 
-``req_ready`` does not depend on the type of the next request, so a full return queue
-also holds off stores. ``ld_ready`` and ``st_ready`` held low therefore lower
-``req_ready`` and never stall work already accepted. Both responses keep acceptance order
-among their own kind.
+and high otherwise. ``req_ready`` does not depend on the type of the next request, so a
+full return queue also holds off stores. ``ld_ready`` and ``st_ready`` held low therefore
+lower ``req_ready`` and never stall work already accepted. Both responses keep acceptance
+order among their own kind.
 
 A request is uncontended when nothing delays it. No swap, write-back or fill is waiting
 or in progress ahead of it, a load to the buffered set with load bypass off finds the
@@ -258,10 +259,11 @@ Fill of a line the bank holds
   A fill whose tag is present in S replaces that way in place (an upgrade) and evicts
   nothing. A fill whose tag is present in E or M is taken, both beats, and dropped. The
   way keeps its bytes and its state, because a store may have changed the line after the
-  L2 read its copy. For example, a load miss and a store miss to line X both make the
-  core fetch X. The first fill arrives in E, a store then hits and turns X into M, and
-  the second fill carries the L2's older bytes, which the bank ignores. A dropped fill
-  still counts as a fill and touches the way's pseudo-LRU bits.
+  L2 read its copy. In the base revision the core's and the L2's rules keep such a fill
+  away. In the final drop it is the late response under "Core and L2", where a fill
+  closes a held line in M while the store's response waits, and the fetch with ownership
+  that follows brings the L2's older bytes, which the bank ignores. A dropped fill still
+  counts as a fill and touches the way's pseudo-LRU bits.
 
 Enables changed with a dirty buffer
   The data a load returns and the outcome of every store never depend on the enables.
@@ -275,9 +277,12 @@ Enables changed with a dirty buffer
 
 Register accesses
   A read and a write of ``CTRL`` in flight together may be ordered either way. A counter
-  read during traffic may include or miss the events of the last few cycles. Once no
-  request is outstanding and no fill or eviction is waiting or open for four ``clk``
-  cycles, a read returns the exact count.
+  read includes every event at least two ``clk`` cycles older than the edge that takes
+  its address, and none younger. ``LOAD_HITS``, ``STORE_HITS``, ``SILENT_STORES`` and
+  ``STORE_MISSES`` count a response when the bank queues it, before ``ld_ready`` or
+  ``st_ready`` lets it leave. Once no request is outstanding and no fill or eviction is
+  waiting or open for four ``clk`` cycles, a read returns the exact count. Where fills
+  meet requests, ``WRITEBACKS`` and ``BUFFER_LOADS`` follow that free order.
 
 Registers
 =========
@@ -307,8 +312,9 @@ Offset    Name               Access  Reset           Contents
 ========  =================  ======  ==============  =========================================
 
 Counters are 32 bits, wrap, count on ``clk`` while ``CTRL[2]`` is 1, and are reset by
-``rst_n`` only. Every read of a counter while ``rst_n`` is low returns 0. Cycles of tag
-initialization with ``req_valid`` high count as stalls.
+``rst_n`` only. A read of a counter or of ``STATUS`` whose address is taken while
+``rst_n`` is low returns 0. Cycles of tag initialization with ``req_valid`` high count as
+stalls.
 
 ``axi_awready`` and ``axi_wready`` are each high while that channel's holding register is
 empty and no write response is pending. The address and the data can arrive in either
@@ -342,9 +348,9 @@ Reset                   Dropped                                       Keeps runn
 ======================  ============================================  ================================
 
 After ``rst_n`` the bank writes state I into every tag, one set a cycle, and holds
-``req_ready`` and ``fill_ready`` low until it finishes (about 65 cycles). A request or
-fill beat offered in the first cycle after ``rst_n`` rises waits for that and is then
-taken normally, and ``STATUS[0]`` reads 1 from then on. Lines the bank held before the reset are gone, and no eviction is sent for them.
+``req_ready`` and ``fill_ready`` low until it finishes, 65 cycles after ``rst_n`` rises.
+A request or fill beat offered in the first cycle after ``rst_n`` rises waits for that
+and is then taken normally, and ``STATUS[0]`` reads 1 from then on. Lines the bank held before the reset are gone, and no eviction is sent for them.
 
 An eviction cut by ``rst_n`` is not resumed. If beat 0 was taken, beat 1 never follows,
 and the next eviction starts with beat 0. On the fill port, a line whose beat 0 was taken
@@ -568,11 +574,12 @@ No room for another held line
   A store whose line cannot become held waits, and every request accepted after it waits
   behind it. Responses keep acceptance order. When a fill brings the store's own line in
   E or M, the store hits with ``st_miss`` = 0, and when a fill closes a held line, the
-  store may go. The length of the wait is free, but fills keep being taken and placed
-  throughout it. For example, with four held lines, one of them (A) in set 0, a store to a
-  new line of set 0 that arrives while the bank holds another set waits after the bank
-  has moved to set 0, a fill of A in S offered meanwhile is taken and dropped, and the
-  store makes its line held after the next fill that closes a held line.
+  store may go. After each fill it is decided again before the next fill is placed, as
+  under "Held lines", and fills keep being taken and placed while it waits. For example,
+  with four held lines, one of them (A) in set 0, a store to a new line of set 0 that
+  arrives while the bank holds another set waits after the bank has moved to set 0, a
+  fill of A in S offered meanwhile is taken and dropped, and the store makes its line
+  held after the next fill that closes a held line.
 
 Store and fill of one line
   A store that may fall on either side of a fill of its line by "Fill against requests"
