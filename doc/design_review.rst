@@ -302,8 +302,9 @@ tests are bench runs (``+test=``) and the directed cases that the bench announce
        taken during the swap. The store cannot open and waits, its priority holds off the
        fill of A, and the fills that would close a record queue behind it.
      - serious
-     - The swap priority, like the priority after a completed fill, holds for one
-       decision. A store decided to wait loses it, and a waiting fill is granted next.
+     - The swap priority, like the priority after a completed fill, holds until the store
+       is decided to wait for a record or for room in its set. It then loses it, and a
+       waiting fill is granted next.
      - ``directed``: ``murphi_swapped_store_waits_for_record`` (with a stall timeout);
        pipeline model
    * - R34
@@ -315,8 +316,8 @@ tests are bench runs (``+test=``) and the directed cases that the bench announce
        bytes are lost.
      - moderate
      - A fill is stale when it is in the bank at any time during an eviction of its line,
-       including when it waits at the pick. The bank also lets a waiting fill go before a
-       store picks its victim, so its window from the take is enough.
+       including when it waits at the pick. The bank marks a first beat that waits in the
+       fill register when an eviction starts, as well as one taken during the eviction.
      - ``directed``: ``murphi_stale_fill_waiting_at_pick``; messages model
    * - R35
      - Final drop, found by working a case by hand (two held ways in one set): A in M

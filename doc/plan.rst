@@ -681,14 +681,14 @@ then       V leaves in two eviction beats, exactly as a fill's victim does.
 =========  ============================================================================
 
 With a victim in S or E nothing is sent, and the store merges in the cycle after the
-take. Until the way is taken, a waiting fill goes first, as scheduler rule 1 says, and
-this holds for a store that has just finished its own swap too. The victim is picked in
-one cycle and taken in the next. A store picks only while the fill register is empty,
-and if a first beat is taken at the end of the pick cycle, the take is given up and the
-store waits for that fill. So no fill ever waits in the fill register when a store takes
-its victim (see "Late fill and eviction of one line"). A load of V accepted after the
-store is ordered after it and misses. A load of V accepted before it was decided before
-it in P1, and its snapshot or array read saw V whole.
+take. The victim is picked in one cycle and taken in the next. A store that holds a
+priority of scheduler rule 1 (after its own swap, or decided again after a fill) picks
+and takes ahead of a waiting fill, and a first beat taken in the pick cycle does not
+stop the take either. The fill then waits until the store's merge, and it is dropped as
+stale if it is of the victim's line (see "Late fill and eviction of one line"). A store
+without that priority lets a fill already waiting at its decision go first. A load of V
+accepted after the store is ordered after it and misses. A load of V accepted before it
+was decided before it in P1, and its snapshot or array read saw V whole.
 
 A store that cannot open waits in P1, and every request accepted after it waits behind
 it. We chose waiting over an answer because ``st_miss`` has one bit, and in the final
@@ -712,20 +712,21 @@ its own swap, a store that has taken its way (until its merge), and a waiting st
 after a fill completes. Rule 2 also waits for a store that has taken its way. Rules 3 to
 5 are unchanged, and rule 6 becomes the store table above.
 
-The first and the last exception hold for one decision only. A store that is decided to
-wait, because no record is free, because its set has no room, or in a full set for the
-drain or for a waiting fill, loses its priority in that cycle, and a waiting fill is
-granted next. In the base a store decided after its swap always finishes, so the
-priority never outlived its decision there. In the final drop a store that kept it while
-waiting would deadlock the fill link. Take four held lines, A in set 0 and three in
-other sets, and the buffer on set 1. A store to a new line C in set 0 swaps the buffer to
-set 0, and a fill of A in S is taken during the swap. After the swap the store cannot
-open, because every record is open. If it kept its priority, the fill of A would wait
-behind it for ever, and the fills of the other three lines, any of which would free a
-record, would queue behind the fill of A on the one fill link. With the priority gone,
-the fill of A is taken and dropped, the store is decided again after it and waits on,
-and it opens after the next fill that closes a record. The pipeline model found this case
-at two records and two ways (see Tests).
+The first and the last exception last until the store is decided to wait because no
+record is free or its set has no room. It loses its priority in that cycle, and a
+waiting fill is granted next. A store that can open keeps it through the drain of a full
+set and through its pick and take, so after a fill has made room the store takes its way
+before the next fill is placed. In the base a store decided after its swap always
+finishes, so the priority never outlived its decision there. In the final drop a store
+that kept it while waiting would deadlock the fill link. Take four held lines, A in set
+0 and three in other sets, and the buffer on set 1. A store to a new line C in set 0
+swaps the buffer to set 0, and a fill of A in S is taken during the swap. After the swap
+the store cannot open, because every record is open. If it kept its priority, the fill
+of A would wait behind it for ever, and the fills of the other three lines, any of which
+would free a record, would queue behind the fill of A on the one fill link. With the
+priority gone, the fill of A is taken and dropped, the store is decided again after it
+and waits on, and it opens after the next fill that closes a record. The pipeline model
+found this case at two records and two ways (see Tests).
 
 Loads
 -----
@@ -797,27 +798,27 @@ merge. V is then absent and the fill would be placed in E.
 The bank therefore marks such a fill stale. When the fill control takes a beat 0, it
 registers whether an eviction starts in that cycle (the eviction register loads at the
 take) or is in flight (``evict_valid`` high, up to and including the cycle in which the
-last beat is taken). When the fill is granted, the scheduler compares its line with the
-eviction address, which stays in the eviction register until the next eviction starts.
-No eviction can start between the two, because the store that started it holds P1 until
-its merge and the stale fill is granted next. A stale fill is granted like any other, so
-requests keep their order against it, and it is then taken, both beats, and dropped
-without a merge. It counts in ``FILLS`` and touches nothing, and the line stays absent,
-so a later load misses and the core fetches the bytes that the L2 took from the
-eviction. A fill's own victim never meets the rule, because the fill register holds that
-fill until its victim has gone.
+last beat is taken). A beat 0 that is already waiting in the fill register when an
+eviction starts is marked in that cycle. When the fill is granted, the scheduler
+compares its line with the eviction address, which stays in the eviction register until
+the next eviction starts. No eviction can start between the two, because the store that
+started it holds P1 until its merge and the stale fill is granted next. A stale fill is
+granted like any other, so requests keep their order against it, and it is then taken,
+both beats, and dropped without a merge. It counts in ``FILLS`` and touches nothing, and
+the line stays absent, so a later load misses and the core fetches the bytes that the L2
+took from the eviction. A fill's own victim never meets the rule, because the fill
+register holds that fill until its victim has gone.
 
-The window starts at the take and not earlier, and that is enough only because no fill
-waits in the fill register when a store takes its victim (see Stores). The pipeline
-model lets a store that has just finished its own swap pick ahead of a waiting fill, an
-order that the interface allows, and the models showed what a window opened by the take
-alone misses. Take V in M beside an E line in set 0, the buffer on set 1, and V's late fill
-offered while a store to a new line C swaps the buffer to set 0. The fill is taken during
-the swap. If the store then picked V ahead of it, V would leave, and after the store's
-merge the fill, taken before the eviction began, would be placed in E with the bytes
-from before the stores. The interface therefore calls a fill stale also when it is
-waiting in the bank while the victim is picked. Our bank lets that fill go first, drops
-it because V is still in M, and only then picks.
+A window that opened only at the take of beat 0 would miss a fill that is already
+waiting when a store takes its victim, which happens whenever the store holds a priority
+of rule 1 (see Stores). The models showed the case. Take V in M beside an E line in set
+0, the buffer on set 1, and V's late fill offered while a store to a new line C swaps
+the buffer to set 0. The fill is taken during the swap. If the store then picked V ahead
+of it, V would leave, and after the store's merge the fill, taken before the eviction
+began, would be placed in E with the bytes from before the stores. The interface
+therefore calls a fill stale also when it is waiting in the bank while the victim is
+picked. Our bank lets the store pick V, marks the waiting fill when V's eviction starts,
+and drops it after the store's merge.
 
 A stale fill and a store to its line
   The core may leave out its fetch with ownership after a store response when a fetch of
@@ -999,9 +1000,9 @@ interface's stale window limited to beats taken during the eviction, the message
 placed a late fill that was waiting when its line was picked (R34). The case of a stale
 fill and a new held line of the same line (R35) needs two held ways in one set, which
 neither model has, and was worked by hand. All three are fixed above. The pipeline model
-still lets a store with its swap priority pick ahead of a waiting fill, which the
-interface allows and our bank does not do, so it checks the stale rule in the wider
-form that the interface states.
+lets a store with a priority of rule 1 pick ahead of a waiting fill, as the bank does,
+and checks the stale rule in the wider form that the interface states and the bank's
+fill control implements.
 
 The bench runs these directed cases on the final drop, each against the reference model.
 

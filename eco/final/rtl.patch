@@ -150,17 +150,18 @@ diff -ruN a/rtl/makalu_counters.sv b/rtl/makalu_counters.sv
 diff -ruN a/rtl/makalu_fill_control.sv b/rtl/makalu_fill_control.sv
 --- a/rtl/makalu_fill_control.sv
 +++ b/rtl/makalu_fill_control.sv
-@@ -1,7 +1,8 @@
+@@ -1,7 +1,9 @@
  // Fill register, line tracking on the fill port, the fill's way and the eviction register. A
  // beat is taken whenever the fill register is empty, and the scheduler frees the register as it
  // merges the beat into the set buffer. An M victim leaves the buffer in two eviction beats
 -// before the fill's first beat merges over it.
 +// before the fill's first beat merges over it. A line whose first beat arrives while an eviction
-+// of that same line is starting or in flight is marked stale, and the scheduler drops it.
++// of that same line is starting or in flight, or waits in the fill register when one starts, is
++// marked stale, and the scheduler drops it.
  module makalu_fill_control #(
    parameter int WAYS = 4
  ) (
-@@ -31,6 +32,7 @@
+@@ -31,6 +33,7 @@
    output logic [5:0]      line_set,
    output logic [1:0]      line_state,
    output logic [255:0]    beat_data,
@@ -168,13 +169,14 @@ diff -ruN a/rtl/makalu_fill_control.sv b/rtl/makalu_fill_control.sv
    input  logic            fill_release,
  
    // victim
-@@ -104,6 +106,21 @@
+@@ -104,6 +107,24 @@
      end
    end
  
 +  // The eviction address is loaded at the end of the start cycle, so the window is registered
 +  // with the beat and the address compared afterwards. It stays put until the next eviction,
-+  // which a stale fill never starts.
++  // which a stale fill never starts. A store's take can start an eviction while a first beat
++  // waits, and that beat is in the window too.
 +  logic line_window;
 +
 +  always_ff @(posedge clk) begin
@@ -182,6 +184,8 @@ diff -ruN a/rtl/makalu_fill_control.sv b/rtl/makalu_fill_control.sv
 +      line_window <= 1'b0;
 +    end else if (line_start) begin
 +      line_window <= evict_start | evict_valid;
++    end else if (evict_start && fill_full) begin
++      line_window <= 1'b1;
 +    end
 +  end
 +
@@ -743,7 +747,7 @@ diff -ruN a/rtl/makalu_scheduler.sv b/rtl/makalu_scheduler.sv
 +  logic store_answer;
 +  logic store_open;
 +  logic store_hold;
-+  logic take_abort;
++  logic store_closed;
 +
 +  assign store_decide = store_turn & set_match;
 +  assign store_hit = |writable_way;
@@ -754,15 +758,15 @@ diff -ruN a/rtl/makalu_scheduler.sv b/rtl/makalu_scheduler.sv
 +  assign store_merge = store_response & request_held;
    assign store_swap = store_turn & ~set_match;
  
-+  // New held line. A full set waits for the drain and for any waiting fill, then picks its
-+  // victim and takes it in the next cycle. A first beat taken at the pick gives up the take,
-+  // because the stale window opens at the take and a late fill already waiting would miss it.
++  // New held line. A full set waits for the drain, then picks its victim and takes it in the
++  // next cycle, also with a first beat waiting. The fill control marks such a fill stale if it
++  // is of the victim's line.
 +  assign store_open = store_decide & ~store_answer & record_free & set_room;
-+  assign store_pick = store_open & ~store_way_free & ~pipeline_busy & ~fill_full;
++  assign store_pick = store_open & ~store_way_free & ~pipeline_busy;
 +  assign store_hold = store_decide & ~store_answer & ~(store_open & store_way_free) & ~store_pick;
++  assign store_closed = store_decide & ~store_answer & ~store_open;
 +  assign take_picked = state == STORE_TAKE;
-+  assign take_abort = take_picked & fill_full;
-+  assign store_take = (store_open & store_way_free) | (take_picked & ~fill_full);
++  assign store_take = (store_open & store_way_free) | take_picked;
 +
    // load in P1
    assign load_from_buffer = load_turn & set_match & load_bypass;
@@ -772,7 +776,7 @@ diff -ruN a/rtl/makalu_scheduler.sv b/rtl/makalu_scheduler.sv
    assign copy_capture = state == SWAP_CAPTURE;
    assign victim_take = (state == FILL_DRAIN) & ~pipeline_busy;
 -  assign evict_start = state == FILL_EVICT;
-+  assign evict_start = (state == FILL_EVICT) | (take_picked & ~fill_full & taken_modified);
++  assign evict_start = (state == FILL_EVICT) | (take_picked & taken_modified);
    assign fill_merge = (state == FILL_FIRST) | ((state == FILL_LAST) & fill_full);
    assign fill_beat = state == FILL_LAST;
    assign fill_release = fill_merge;
@@ -790,7 +794,7 @@ diff -ruN a/rtl/makalu_scheduler.sv b/rtl/makalu_scheduler.sv
          end
        end
 +      STORE_TAKE: begin
-+        if (!fill_full && taken_modified) begin
++        if (taken_modified) begin
 +          state_next = STORE_EVICT_WAIT;
 +        end else begin
 +          state_next = IDLE;
@@ -817,13 +821,13 @@ diff -ruN a/rtl/makalu_scheduler.sv b/rtl/makalu_scheduler.sv
          fill_open <= 1'b0;
        end
  
-+      // A store that waits lets fills go first, and is decided again after each one. Keeping
-+      // the priority while it waits would hold off the fill that frees its record.
++      // A store that cannot open lets fills go first, and is decided again after each one.
++      // Keeping the priority then would hold off the fill that frees its record.
        if (request_done) begin
          request_first <= 1'b0;
        end else if (store_swap || load_wait) begin
          request_first <= 1'b1;
-+      end else if (store_hold || take_abort) begin
++      end else if (store_closed) begin
 +        request_first <= 1'b0;
 +      end else if (fill_done && waiting) begin
 +        request_first <= 1'b1;
@@ -837,7 +841,7 @@ diff -ruN a/rtl/makalu_scheduler.sv b/rtl/makalu_scheduler.sv
 +
 +      if (request_done || store_take) begin
 +        waiting <= 1'b0;
-+      end else if (store_hold || take_abort) begin
++      end else if (store_hold) begin
 +        waiting <= 1'b1;
        end
      end
