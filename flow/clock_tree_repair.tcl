@@ -198,10 +198,10 @@ proc gate_of {inst} {
 # The evict_data registers hang on a gated tree that the tree builder balanced coarsely,
 # 51.5 ps ahead of the clk mean at SS against the 52 ps that port registers may stand off
 # (cts-4). A gate whose port registers stand more than three quarters of that ahead gets
-# one more buffer of the tree after it.
+# one more buffer of the tree after it. The window is 5% of the loaded clk period.
 sta::worst_slack_cmd max
 set mean [mean_clock_arrival clk slow]
-set early_limit [expr {0.75 * 0.05 * 1041.6}]
+set early_limit [expr {0.75 * 0.05 * [[sta::find_clock clk] period] * 1e12}]
 set early_gates {}
 set delay_index 0
 foreach group {req st ld fill evict} {
