@@ -1,5 +1,5 @@
 # ECO 1 revision: the final drop's patched copy with eco/final_eco1/*.patch on top, its bench,
-# its resynthesis for equivalence, and the ECO on the final drop's routed database
+# and its flow variant to GDS
 
 ECO1_DIR := build/final_eco1
 ECO1_SRC := $(ECO1_DIR)/src
@@ -72,114 +72,35 @@ final-eco1-bench-sim: final-eco1-bench-build
 test-final-eco1: final-eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-final-eco1-function
 
-# The ECO 1 revision's flow variant. Its synthesis is not placed: it is the netlist that the
-# ECO'd layout is proved against.
+# The ECO 1 revision's flow variant, the final drop's flow from a synthesis of its own sources
 ECO1_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=final_eco1 \
 	VERILOG_FILES="$$($(ECO1_ENTRY) files | sed 's|^|$(CURDIR)/$(ECO1_SRC)/|' | tr '\n' ' ')"
+ECO1_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=final_eco1 WAYS=$(WAYS)
+ECO1_RESULTS := build/flow/results/asap7/makalu_l1d/final_eco1
 
-.PHONY: synth-final-eco1 early-final-eco1
+.PHONY: synth-final-eco1 early-final-eco1 place-final-eco1 layout-final-eco1
 
 synth-final-eco1: final-eco1-src
 	$(ECO1_FLOW) synth
 
-# CI places no ECO revision, so its constraints are held on the synthesized netlist.
+# CI places no ECO 1 layout, so its constraints are held on the synthesized netlist.
 early-final-eco1: synth-final-eco1
 	signoff run $(ECO1_CONFIG) --early build/flow/results/asap7/makalu_l1d/final_eco1/1_2_yosys.v \
 		-j $(SIGNOFF_CORES) --out build/signoff-final-eco1-early
 
-# The ECO on the final drop's routed database, stage by stage. A stage reruns when the content
-# of its inputs, or of the stage before it, changes, as in the released flow. The start is
-# the final drop's routed database as make rebuilds it, whose finish stage hash it reads.
-ECO1_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=final_eco1 WAYS=$(WAYS)
-ECO1_RESULTS := build/flow/results/asap7/makalu_l1d/final_eco1
-ECO1_REPORTS := build/flow/reports/asap7/makalu_l1d/final_eco1
-ECO1_STAMPS := build/flow/stamps/final_eco1_layout
-ECO1_START := build/flow/results/asap7/makalu_l1d/final
-ECO1_NETLIST_INPUTS := flow/eco1.tcl flow/eco1_locate.py flow/eco1_reference.tcl flow/eco1_patch.v \
-	flow/eco1_patch.tcl flow/eco1_patch_cells.py scripts/netlist.py
-# The route of the ECO: the whole bank again with placement frozen (full, the fallback of review
-# row R38), or the touched nets alone in a scratch session with every other net held (touched,
-# the method of run eco1-1, which leaves corner spacing markers against the held wiring).
-ECO1_ROUTE ?= full
-ifeq ($(ECO1_ROUTE),full)
-ECO1_ROUTE_SCRIPT := flow/eco1_full_route.tcl
-ECO1_ROUTE_INPUTS := flow/eco1_full_route.tcl flow/global_route_layers.tcl
-else ifeq ($(ECO1_ROUTE),touched)
-ECO1_ROUTE_SCRIPT := flow/eco1_route.tcl
-ECO1_ROUTE_INPUTS := flow/eco1_route.tcl
-else
-$(error ECO1_ROUTE is full or touched, not $(ECO1_ROUTE))
-endif
-# the routed drop's nets to gate, named by their RTL signals in the released final drop
-ECO1_SIGNALS := scheduler.store_answer request_stage.request_write \
-	held_lines.request_match[0] held_lines.request_match[1] held_lines.request_match[2] held_lines.request_match[3]
-ECO1_LIB_FILES = $$($(ECO1_ORFS) -s print-LIB_FILES | sed 's/^LIB_FILES: //')
-ECO1_DONT_USE = $$($(ECO1_ORFS) -s print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')
+place-final-eco1: final-eco1-src
+	$(ECO1_FLOW) place
 
-.PHONY: layout-final-eco1
+layout-final-eco1: final-eco1-src
+	$(ECO1_FLOW) final
 
-layout-final-eco1: $(ECO1_STAMPS)/final.done
-
+# stage hash of a script-driven stage outside the stock flow
 define eco1_hash
 	@mkdir -p $(@D)
 	@cat $(1) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
-
-$(ECO1_STAMPS)/netlist.hash: layout-final final-src FORCE
-	$(call eco1_hash,$(FLOW_WORK)/stamps/final/final.hash $(ECO1_NETLIST_INPUTS) $(addprefix $(FINAL_SRC)/,$(shell $(FINAL_ENTRY) files 2>/dev/null)))
-
-$(ECO1_STAMPS)/route.hash: $(ECO1_STAMPS)/netlist.done FORCE
-	$(call eco1_hash,$(ECO1_STAMPS)/netlist.hash $(ECO1_ROUTE_INPUTS) flow/config.mk)
-
-$(ECO1_STAMPS)/eco.hash: $(ECO1_STAMPS)/route.done FORCE
-	$(call eco1_hash,$(ECO1_STAMPS)/route.hash $(ECO_INPUTS) flow/config.mk)
-
-$(ECO1_STAMPS)/final.hash: $(ECO1_STAMPS)/eco.done FORCE
-	$(call eco1_hash,$(ECO1_STAMPS)/eco.hash $(FINAL_INPUTS) flow/eco1_picture.tcl flow/config.mk)
-
-# netlist change and placement of the new cells
-$(ECO1_STAMPS)/netlist.done: $(ECO1_STAMPS)/netlist.hash
-	@mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS)
-	cp $(ECO1_START)/6_final.odb $(ECO1_RESULTS)/5_3_start.odb
-	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/5_3_start.sdc
-	LIB_FILES="$(ECO1_LIB_FILES)" WAYS=$(WAYS) REFERENCE_JSON=$(ECO1_RESULTS)/eco1_reference.json \
-	  REFERENCE_FILES="$$($(FINAL_ENTRY) files | sed 's|^|$(CURDIR)/$(FINAL_SRC)/|' | tr '\n' ' ')" \
-	  yosys -c flow/eco1_reference.tcl > $(ECO1_REPORTS)/5_3_eco1_reference.log 2>&1 \
-	  || { tail $(ECO1_REPORTS)/5_3_eco1_reference.log; exit 1; }
-	python3 flow/eco1_locate.py --netlist $(ECO1_START)/6_final.v --reference $(ECO1_RESULTS)/eco1_reference.json \
-	  --liberty $(ECO1_LIB_FILES) --signal $(ECO1_SIGNALS) --tcl $(ECO1_RESULTS)/eco1_located.tcl \
-	  > $(ECO1_REPORTS)/5_3_eco1_locate.txt; status=$$?; cat $(ECO1_REPORTS)/5_3_eco1_locate.txt; exit $$status
-	LIB_FILES="$(ECO1_LIB_FILES)" DONT_USE_CELLS="$(ECO1_DONT_USE)" PATCH_VERILOG=flow/eco1_patch.v \
-	  PATCH_JSON=$(ECO1_RESULTS)/eco1_patch.json yosys -c flow/eco1_patch.tcl > $(ECO1_REPORTS)/5_3_eco1_patch.log 2>&1 \
-	  || { tail $(ECO1_REPORTS)/5_3_eco1_patch.log; exit 1; }
-	python3 flow/eco1_patch_cells.py --json $(ECO1_RESULTS)/eco1_patch.json --tcl $(ECO1_RESULTS)/eco1_cells.tcl
-	ECO1_LOCATED=$(CURDIR)/$(ECO1_RESULTS)/eco1_located.tcl ECO1_CELLS=$(CURDIR)/$(ECO1_RESULTS)/eco1_cells.tcl \
-	  $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_3_eco1
-	touch $@
-
-# route of the ECO-placed bank
-$(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.hash
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO1_ROUTE_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco1_$(ECO1_ROUTE)_route
-	cp $(ECO1_RESULTS)/5_3_start.sdc $(ECO1_RESULTS)/5_route.sdc
-	touch $@
-
-# the released timing ECO, on this variant's route
-$(ECO1_STAMPS)/eco.done: $(ECO1_STAMPS)/eco.hash
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	cat $(ECO1_REPORTS)/5_5_eco.txt
-	touch $@
-
-# final database with extraction, the GDS, the summary with its picture, and the picture
-# with the ECO's cells marked
-$(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.hash
-	$(ECO1_ORFS) do-finish
-	$(ECO1_ORFS) do-gds
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_summary.tcl RUN_LOG_NAME_STEM=6_2_final_summary
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_picture.tcl RUN_LOG_NAME_STEM=6_3_eco1_picture
-	touch $@
 
 # hand-off views of the ECO 1 revision, as make views writes them for the base
 ECO1_VIEWS_DIR := build/views/final_eco1
@@ -199,7 +120,6 @@ views-final-eco1: layout-final-eco1
 	cp $(ECO1_RESULTS)/6_final.v $(ECO1_VIEWS_DIR)/makalu_l1d.v
 	cp constraints/makalu_l1d_func.sdc constraints/makalu_l1d_shift.sdc $(ECO1_VIEWS_DIR)/
 
-# The ECO 1 revision starts from the final drop's routed database, which its flow builds first.
 signoff-final-eco1: final-eco1-src synth-final-eco1 layout-final-eco1 views-final-eco1
 	@status=0; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \

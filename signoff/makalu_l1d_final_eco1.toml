@@ -9,20 +9,18 @@ related_clocks = [["clk", "reg_clk"]]
 [vars]
 flow_variant = "final_eco1"
 
-# The layout is the final drop's routed database with the ECO applied, and the netlist that it
-# is proved against is a synthesis of the patched RTL by the released synthesis script.
+# The revision is laid out by the final drop's flow from a synthesis of its own sources, the
+# netlist that the layout is proved against.
 [files]
 synth = "build/flow/results/asap7/makalu_l1d/$flow_variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/makalu_l1d/$flow_variant/6_final.odb"
 gds = "build/flow/results/asap7/makalu_l1d/$flow_variant/6_final.gds"
 
-# The ECO starts from the final drop's routed database, and no placed cell moves. New cells go
-# into free sites, where the filler cells under them are removed.
+# The revision replaces the final drop in the chip, so it keeps the final drop's outline and
+# pins. Macro placement and the grid are held by the DEF comparison (make compare-defs).
 [frozen]
 start = "build/flow/results/asap7/makalu_l1d/final/6_final.odb"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["merge_disable$_SDFFE_PN0P_", "merge_off$_DFFE_PP_", "regs.data_bits[3]$_DFFE_PP_", "*_gate.gate"]
-reason = "the ECO's three new flops are clock sinks on existing leaves of the tree, and the timing ECO swaps clock gates on the decision paths to their SL twins for setup at the enable, which keeps their footprint and sinks (placement holds their places); no clock cell is added, moved or removed"
+keep = ["pins", "pin_order", "outline"]
 
 # supply
 # The chip's M8 stripes run west to east every 32.4 um for each net (nine of the block's 3.6 um
@@ -187,20 +185,6 @@ reason = "a load returns the aligned 16-byte chunk and a store is placed by its 
 # interface leaves free, so no rate follows from them.
 [[goal]]
 figure = "bench_store_misses_per_kcycle"
-
-# The ECO moves no cell and adds only what the change needs: three flops, the read decode and
-# its two data terms, the decision gating and the hold of the copy, with scan and repair
-# buffers. The count of the run that closed the ECO is in its run record.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 60
-
-[[goal]]
-figure = "nets_rerouted"
 
 # hand-off views, written by make views-final-eco1 and committed under views/final_eco1
 [[rebuilt]]
