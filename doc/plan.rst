@@ -1124,8 +1124,8 @@ Store-miss merging disable (ECO 1)
 Store-miss merging depends on the L2's side of the fill-merge rule (the last rule under
 "Core and L2" in the interface document), which the L2 still has to approve. The ECO 1
 revision adds ``CTRL[3]``, which turns merging off so that one silicon run can work either
-way. It is made as a functional ECO on the final drop's routed database, and the base and
-final revisions stay as released. The interface document gives the behaviour in
+way. It is laid out by the final drop's flow from a synthesis of its own sources (see
+"Layout" below). The interface document gives the behaviour in
 "Store-miss merging disable (ECO 1)".
 
 Decision gating
@@ -1147,10 +1147,8 @@ nothing, as in the base revision. A store that is answered never opens a held li
 full-set pick and the wait for room drop out without further gating. Loads keep their
 record compare, and held lines keep serving loads and closing with their fills.
 
-Both terms were chosen so that the netlist change gates nets that the released netlist
-already has: the four record compares and the inverted answer. The compares lie on the P1
-path to the set buffer's byte clock-gate enables, which sets the final drop's worst setup
-slack, so each gets one gate (see "Netlist change").
+The compares lie on the P1 path to the set buffer's byte clock-gate enables, which sets
+the final drop's worst setup slack, so each takes one gate.
 
 The bit is a disable and not an enable, so that ``CTRL`` still resets to 0x7 and software
 that writes 0 to bit 3 keeps merging on (R37).
@@ -1166,10 +1164,8 @@ store is answered. It covers the ``STORE_TAKE`` and ``STORE_EVICT_WAIT`` steps a
 
     merge_hold = store_pick | ~request_done & (store_take | opening)
 
-The flop loads whenever ``rst_n`` is low or ``merge_hold`` is 0. In the netlist the hold is
-the OR of the D inputs of the ``opening`` flop and of the one-hot state flop of
-``STORE_TAKE``, which carry exactly these terms with ``rst_n``. The hold only ever keeps a 0,
-because a store opens a held line only with merging on.
+The flop loads whenever ``rst_n`` is low or ``merge_hold`` is 0. The hold only ever keeps a
+0, because a store opens a held line only with merging on.
 
 The released enables are applied only between requests with no fill open, and a store
 waiting behind a fill could then be decided with the old value after software had seen
@@ -1182,43 +1178,19 @@ earliest, when the copy has already loaded the new value.
 Register block
 --------------
 
-The released register block keeps only ``axi_wdata[2:0]`` in its write data holding
-register, and the pin of bit 3 reaches no cell. The ECO adds a fourth holding flop for it
-(R39) and the ``CTRL[3]`` flop, which resets to 0 with ``reg_rst_n``. A read of ``CTRL``
-returns the bit in position 3, and ``ID`` reads 0x4D4C0300 + ``WAYS``. In the read path
-this is one more term on bit 3 of the read data register and a constant 1 on bit 8 for
-``ID``. In the released design both bits read 0 at those addresses, so each term is ORed
-into the D input of its read data flop::
+The final drop's register block keeps only ``axi_wdata[2:0]`` in its write data holding
+register, so the revision adds a fourth holding flop (R39) and the ``CTRL[3]`` flop, which
+resets to 0 with ``reg_rst_n``. A read of ``CTRL`` returns the bit in position 3, and ``ID``
+reads 0x4D4C0300 + ``WAYS``.
 
-    axi_rdata[3].D = released D | axi_arvalid & axi_arready & (axi_araddr == 0x004) & merge_disable
-    axi_rdata[8].D = released D | axi_arvalid & axi_arready & (axi_araddr == 0x000)
+Layout
+------
 
-Netlist change
---------------
-
-The change is small enough to be made by a script on the routed database, and no placed
-cell moves. It adds three flops (``CTRL[3]``, the holding flop and ``merge_off``), an input
-buffer for ``axi_wdata[3]``, the address decode for ``ID`` and ``CTRL`` reads, the two read
-data terms, the hold of the copy and the gating of the P1 decision, 41 cells in all. The
-script finds the gated nets by function: it simulates the released netlist and a generic
-synthesis of the released RTL from the same random register states, and takes the nets
-whose values equal the named RTL signals. The netlist shares the two halves of each record
-compare among the held-way, merge and answer logic, so the eight halves are gated where
-they are joined, rather than the four compare results. Each new flop is a scan flop in the
-chain of its clock, placed next to a neighbour in that chain. The crossing from ``CTRL[3]``
-to its ``clk`` copy gets delay cells until hold is met on placement parasitics (five).
-
-The ECO-placed bank is routed again in full, from global routing on, with the flow's layer
-adjustments and router settings and with no cell moved, added or resized by the route (R38).
-A route of the touched nets alone was tried first (run eco1-1): a router session on the
-routed bank reworks all of it, so the touched nets were routed in a scratch session in
-which every other net was held as special wiring. The router's checker does not hold the
-corner spacing rule between its own wiring and special wiring: a marker that the check on
-the routed database finds between a routed and a held net is gone from the same check once
-the held net is made special. That route left 44 corner spacing markers, and releasing the
-held partners as regular nets left router violations against other held nets after 20
-passes (run eco1-2). The threshold-swap timing ECO of the released flow follows the route.
-The run records give the cells, the nets routed again and the timing before and after.
+The revision runs the final drop's flow as a variant of its own, from a synthesis of its
+sources, and keeps the final drop's outline, pins and pin order and the base revision's
+macro placement and grid, so it is a drop-in for the final drop. The scripts of its first
+layout, a netlist change on the final drop's routed database (release 1.1, R38), stay in
+``flow/`` outside the build.
 
 Tests
 -----
