@@ -28,7 +28,7 @@ test: own-tests
 # CI runs six jobs side by side. The tests are the long part: each function run compiles three
 # Verilator models at make -j 4 and then runs its mutants at -j. The ECO 1 revision's tests get
 # a job, base and final drop share one, and the grade's lock, design and bench checks take a
-# third. The flows keep their eight threads busy only in global placement, about two cores for
+# third, with the three-way bench runs of the final drop and the ECO 1 revision. The flows keep their eight threads busy only in global placement, about two cores for
 # a few minutes, so all three start at once and end well before the tests. Each test job gets
 # a third of the cores, which the mutant runs fill once the flows are done.
 CI_SIGNOFF_CORES ?= $(shell n=$$(( $$(nproc) / 3 )); echo $$(( n < 2 ? 2 : n )))
@@ -48,6 +48,7 @@ ci-tests-eco1:
 
 ci-tests-1066:
 	$(MAKE) --no-print-directory test-1066-bench
+	$(MAKE) --no-print-directory final-bench-ways3 final-eco1-bench-ways3
 
 ci-flow: place check-floorplan check-floorplan-fails early
 

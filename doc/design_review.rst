@@ -15,12 +15,13 @@ review of the changed interface document, plan and integration notes, from the
 requirements and the documents alone, which worked cases through the switch, the resets,
 a stale fill, S copies and stores with no byte enabled. R51 to R54 come from a review of
 the plan's section on the 1,066 MHz speed grade, from the requirements, the plan and the
-released documents and run records, which recomputed the budgets at the new period. Each
-review pass also recomputed the plan's budgets. The table keeps every fault shown with a
-failing case.
-The plan, the interface document and the integration notes carry the fixes, and the
-tests are bench runs (``+test=``) and the directed cases that the bench announces with
-``CASE``. The final drop's cases run on its own bench once its RTL exists.
+released documents and run records, which recomputed the budgets at the new period. R55
+is a fault of the released final drop's scheduler against the interface's rule for a
+store that waits for room, and its fix changed those of R33 and R34. Each review pass
+also recomputed the plan's budgets. The table keeps every fault shown with a failing
+case. The plan, the interface document and the integration notes carry the fixes, and
+the tests are bench runs (``+test=``) and the directed cases that the bench announces
+with ``CASE``. The final drop's cases run on its own bench once its RTL exists.
 
 .. list-table::
    :header-rows: 1
@@ -506,6 +507,22 @@ tests are bench runs (``+test=``) and the directed cases that the bench announce
      - Where the flow leaves ``scan_en`` free, the grade's SDC cuts setup from the
        ``scan_in`` ports, with that reason beside it.
      - the flow's timing report; sign-off in ``func`` and ``shift``
+   * - R55
+     - Final drop, and ECO 1 with ``CTRL[3]`` = 0: set 30 full with no held way and four
+       held lines open, a store to a new line X of set 30 waits for a record. A fill of a
+       held line of set 20 frees one, and the bank swaps back to set 30. A first beat in
+       the fill register at the store's decision kept it from picking a victim, and it
+       lost its priority, so X's fill, offered 0 to 6 cycles after the first fill's last
+       beat, was placed first and the store answered ``st_miss`` = 0. A stream of fills at
+       those gaps kept the store and every request behind it waiting with a record free.
+     - moderate
+     - A store loses its priority only when it cannot open. One that can open keeps it
+       through the drain, the pick and the take, also with a first beat waiting, and a
+       first beat that waits in the fill register when an eviction starts is in the stale
+       window.
+     - runs ``held_wait_own_fill``, ``held_wait_fill_stream`` and
+       ``held_wait_stale_victim``, with ``WAYS`` = 4 in the bench and 3 in
+       ``make final-bench-ways3`` and ``final-eco1-bench-ways3``
 
 The passes also found these items sound: the five-cycle latency on both load paths once
 R2 was fixed, the single-port order of write-back and refill, the macro orientations

@@ -583,11 +583,13 @@ No room for another held line
 
 Store and fill of one line
   A store that may fall on either side of a fill of its line by "Fill against requests"
-  above keeps that freedom, except against a stale fill (below). If the fill comes first, the store hits a line in E or M
-  (``st_miss`` = 0) or makes a line in S held (``st_miss`` = 1). If the store comes
-  first, a fill in E or M closes the held line and a fill in S is dropped. Either way
-  the store's bytes are in the line, and every load accepted after the store sees them
-  or returns ``ld_miss``.
+  above keeps that freedom, except against a stale fill (below) and while it waits for
+  room. A store that waits for room is decided again after each fill, before the next fill
+  is placed, as under "Held lines". If the fill comes first, the store hits a line in E or
+  M (``st_miss`` = 0) or makes a line in S held (``st_miss`` = 1). If the store comes
+  first, a fill in E or M closes the held line and a fill in S is dropped. Either way the
+  store's bytes are in the line, and every load accepted after the store sees them or
+  returns ``ld_miss``.
 
 Load and the fill of a held line
   By "Fill against requests" a load falls before or after the fill. Before it, the load

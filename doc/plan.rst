@@ -1105,6 +1105,23 @@ Case                                        Items  What it does
                                                    the evicted bytes and closes A in M, and loads
                                                    of every chunk and A's later eviction carry
                                                    both
+``held_wait_own_fill`` (run)                R55    set 30 full, four held lines, a store to a
+                                                   new line X of set 30 waits for a record, a
+                                                   fill of a held line frees one, and X's fill
+                                                   follows 0 to 14 cycles after its last beat,
+                                                   with the victim in E and in M; the store
+                                                   answers ``st_miss`` = 1 before X's fill is
+                                                   placed, and X closes in M with the stored
+                                                   bytes
+``held_wait_fill_stream`` (run)             R55    the same wait, then eight fills of other lines
+                                                   at those gaps; the store answers before the
+                                                   first of them is placed, and the loads behind
+                                                   it follow in order
+``held_wait_stale_victim`` (run)            R34,   the same wait with the victim V in M after a
+                                            R55    late response, and V's late fill offered at
+                                                   those gaps; V's eviction carries the stored
+                                                   bytes, and a late fill in the bank at the pick
+                                                   or during the eviction is dropped
 ``held_line_reset_core``                    R21    ``rst_n`` with held lines and with a store
                                                    waiting, then the lines' fills and a store to
                                                    one of them
