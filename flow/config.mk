@@ -99,6 +99,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_report.tcl
 # routed bank reworks about a thousand places (run signoff-3).
 export ECO_HOLD_MARGIN = 0
 export ECO_SETUP_MARGIN = 0
+# the buffer that the slew repair adds where a net's driver is no buffer
+export SLEW_SPLIT_CELL = BUFx10_ASAP7_75t_SL
 
 # finish
 # The drop is judged from the chip grid's feed points at sign-off, so the flow's own analysis,

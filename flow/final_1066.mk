@@ -33,7 +33,5 @@ export PORT_REGISTER_LATE_PS = 15
 # detailed route
 
 # eco
-# the buffer that the slew repair adds where a net's driver is no buffer
-export SLEW_SPLIT_CELL = BUFx10_ASAP7_75t_SL
 
 # finish

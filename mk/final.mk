@@ -126,7 +126,7 @@ test-final: final-src
 	signoff run $(FINAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-final-function
 
 # The final drop runs the base revision's flow in a variant of its own, from the patched RTL.
-FINAL_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=final \
+FINAL_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=final ROUTE_SLEW_REPAIR=1 \
 	VERILOG_FILES="$$($(FINAL_ENTRY) files | sed 's|^|$(CURDIR)/$(FINAL_SRC)/|' | tr '\n' ' ')"
 
 place-final: final-src

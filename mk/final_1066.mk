@@ -40,7 +40,7 @@ $(GRADE_DESIGN): $(ECO1_DESIGN) $(GRADE_PATCHES) mk/final_1066.mk
 # The grade's flow: the released stages and scripts, with the settings of flow/final_1066.mk.
 GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=final_1066 \
 	FLOW_CONFIG="flow/config.mk flow/final_1066.mk" FLOW_SDC=constraints/makalu_l1d_1066_func.sdc \
-	VARIANT_CTS_INPUTS=flow/final_1066_clock_tree.tcl VARIANT_ECO_INPUTS=$(GRADE_STAMPS)/slew.hash \
+	VARIANT_CTS_INPUTS=flow/final_1066_clock_tree.tcl ROUTE_SLEW_REPAIR=1 \
 	VERILOG_FILES="$$($(GRADE_ENTRY) files | sed 's|^|$(CURDIR)/$(GRADE_SRC)/|' | tr '\n' ' ')"
 
 synth-1066: final-1066-src
@@ -101,23 +101,7 @@ family-1066:
 	  > $(GRADE_DIR)/family_$(FAMILY_STAGE).log 2>&1 || { tail $(GRADE_DIR)/family_$(FAMILY_STAGE).log; exit 1; }
 	cat $(GRADE_DIR)/family_$(FAMILY_STAGE).txt
 
-# Slew repair of the routed database, between the route and the timing ECO. It starts from the
-# route's filled database, so it gives the same result however often it runs, and writes the
-# database that the timing ECO reads. The ECO's stage hash takes this stage's hash in.
-GRADE_SLEW_INPUTS := flow/final_1066_slew_extract.tcl flow/final_1066_slew.tcl flow/final_1066.mk
-
-$(GRADE_STAMPS)/slew.hash: $(GRADE_STAMPS)/route.done FORCE
-	$(call eco1_hash,$(GRADE_STAMPS)/route.hash $(GRADE_SLEW_INPUTS))
-
-$(GRADE_STAMPS)/slew.done: $(GRADE_STAMPS)/slew.hash
-	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_1066_slew_extract.tcl RUN_LOG_NAME_STEM=5_4_slew_extract
-	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_1066_slew.tcl RUN_LOG_NAME_STEM=5_4_slew
-	cat $(GRADE_REPORTS)/5_4_slew.txt
-	touch $@
-
-$(GRADE_STAMPS)/eco.hash: $(GRADE_STAMPS)/slew.done
-
 .PHONY: slew-1066
 
 slew-1066: final-1066-src
-	$(GRADE_FLOW) $(GRADE_STAMPS)/slew.done
+	$(GRADE_FLOW) slew

@@ -100,7 +100,7 @@ test-final-eco1: final-eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-final-eco1-function
 
 # The ECO 1 revision's flow variant, the final drop's flow from a synthesis of its own sources
-ECO1_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=final_eco1 \
+ECO1_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=final_eco1 ROUTE_SLEW_REPAIR=1 \
 	VERILOG_FILES="$$($(ECO1_ENTRY) files | sed 's|^|$(CURDIR)/$(ECO1_SRC)/|' | tr '\n' ' ')"
 ECO1_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=final_eco1 WAYS=$(WAYS)
@@ -121,13 +121,6 @@ place-final-eco1: final-eco1-src
 
 layout-final-eco1: final-eco1-src
 	$(ECO1_FLOW) final
-
-# stage hash of a script-driven stage outside the stock flow
-define eco1_hash
-	@mkdir -p $(@D)
-	@cat $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
 
 # hand-off views of the ECO 1 revision, as make views writes them for the base
 ECO1_VIEWS_DIR := build/views/final_eco1

@@ -34,9 +34,16 @@ PLACE_INPUTS = flow/scan_stitch.tcl flow/supplies.tcl flow/place_checks.tcl flow
 CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl flow/stage_report.tcl $(VARIANT_CTS_INPUTS)
 GRT_INPUTS = flow/global_route_layers.tcl flow/global_route_report.tcl flow/stage_report.tcl $(VARIANT_GRT_INPUTS)
 ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/stage_report.tcl $(VARIANT_ECO_INPUTS)
+# A variant that sets ROUTE_SLEW_REPAIR = 1 runs the slew repair between the route and the
+# timing ECO, and the ECO's hash takes its hash in.
+ROUTE_SLEW_REPAIR ?=
+SLEW_INPUTS = flow/slew_extract.tcl flow/slew_split.tcl flow/global_route_layers.tcl
+ifeq ($(ROUTE_SLEW_REPAIR),1)
+ECO_INPUTS += $(FLOW_STAMPS)/slew.hash
+endif
 FINAL_INPUTS = flow/final_summary.tcl flow/stage_report.tcl
 
-.PHONY: synth floorplan place cts grt route eco final core-size check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan place cts grt route slew eco final core-size check-floorplan check-floorplan-fails FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -44,6 +51,7 @@ place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
+slew: $(FLOW_STAMPS)/slew.done
 eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/final.done
 
@@ -76,7 +84,10 @@ $(FLOW_STAMPS)/grt.hash: $(FLOW_STAMPS)/cts.done FORCE
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
 	$(call content_hash,$(FLOW_STAMPS)/grt.hash,eco,$(if $(ROUTE_END_ITERATION),ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)))
 
-$(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.done FORCE
+$(FLOW_STAMPS)/slew.hash: $(FLOW_STAMPS)/route.done FORCE
+	$(call content_hash,$(FLOW_STAMPS)/route.hash $(SLEW_INPUTS),finish)
+
+$(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.done $(if $(filter 1,$(ROUTE_SLEW_REPAIR)),$(FLOW_STAMPS)/slew.done) FORCE
 	$(call content_hash,$(FLOW_STAMPS)/route.hash $(ECO_INPUTS),finish)
 
 $(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/eco.done FORCE
@@ -123,6 +134,14 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_routed.odb
+	touch $@
+
+# slew repair of the route: it starts from the route's filled database, so it gives the same
+# result however often it runs, and it writes the database that the timing ECO reads
+$(FLOW_STAMPS)/slew.done: $(FLOW_STAMPS)/slew.hash
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_extract.tcl RUN_LOG_NAME_STEM=5_4_slew_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_split.tcl RUN_LOG_NAME_STEM=5_4_slew
+	cat $(FLOW_REPORTS)/5_4_slew.txt
 	touch $@
 
 # timing ECO on extracted parasitics; it writes 5_route.odb, which the finish stage reads

@@ -1,12 +1,12 @@
-# 1,066 MHz grade: slew repair on the routed database, ahead of the timing ECO
-# Global routing read no pin over the slew limit, but the extracted route of grade-5 had 27
-# loads of one 95-load net up to 30 ps over the 320 ps limit, and its driver was already the
-# strongest cell of its footprint. Each net with a pin over the limit after extraction gets a
-# second buffer for the half of its loads farthest from the driver. The bank is then routed
-# again in full with placement frozen, as the ECO 1 revision's route is, because the router
-# restarted in place on a routed bank reworked about a thousand places and did not converge
-# (signoff-3, and this stage's first version in run signoff-g1). The timing ECO then runs on
-# this database.
+# Slew repair on the routed database, ahead of the timing ECO
+# Global routing can read a high-fanout net within the slew limit that the extracted route
+# breaks, on a driver that is already the strongest cell of its footprint (run signoff-g1:
+# 27 loads of one 95-load net up to 30 ps over the 320 ps limit). Each net with a pin over
+# the limit after extraction gets a second buffer for the half of its loads farthest from
+# the driver. The bank is then routed again in full with placement frozen, because the
+# router restarted in place on a routed bank reworked about a thousand places and did not
+# converge (signoff-3, and this stage's first version in run signoff-g1). The timing ECO then
+# runs on this database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -126,7 +126,7 @@ if {[dict size $nets]} {
   if {$violations} {
     close $report
     write_db $::env(RESULTS_DIR)/5_4_slew_failed.odb
-    error "final_1066_slew: $violations router violations remain"
+    error "slew_split: $violations router violations remain"
   }
 
   # no instance moved in the route
@@ -138,13 +138,13 @@ if {[dict size $nets]} {
     }
   }
   if {[llength $moved]} {
-    error "final_1066_slew: instances moved in the route: [join [lrange $moved 0 19] {, }]"
+    error "slew_split: instances moved in the route: [join [lrange $moved 0 19] {, }]"
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
   if {![design_is_routed]} {
-    error "final_1066_slew: the design has unrouted nets"
+    error "slew_split: the design has unrouted nets"
   }
 }
 close $report
