@@ -1395,8 +1395,9 @@ No RTL patch was needed. At global route every family of the table met, the sile
 detect by +4.0 ps and the P1 compare to the clock-gate enables by +2.6 ps. After the route
 and the timing ECO, sign-off read +13.7 ps of setup at SS and +3.7 ps of hold at FF
 (signoff-g1). It also found one 95-load net 30 ps over the slew limit, which global routing
-had not shown, so the grade has a slew repair stage of its own between the route and the
-timing ECO.
+had not shown. The grade, the final drop and the ECO 1 revision therefore run a slew repair
+stage between the route and the timing ECO, which puts the farther half of such a net's
+loads behind a second buffer and routes the bank again with placement frozen.
 
 The flow leaves ``scan_en`` free so that hold repair also sees the shift paths, and with
 it free the ``scan_in`` ports reach the scan-data pins with half a ``clk`` period left.
