@@ -93,7 +93,8 @@ final-bench-sim: final-bench-build
 	done <<< "$$runs"; \
 	exit $$status
 
-# The held-line wait runs again with three ways, in a bench build of its own.
+# The held-line wait cases run again with three ways, in a bench build of its own. Its copy of
+# the bench sets the bank's WAYS, since the bench that sign-off runs overrides no parameter.
 FINAL_WAYS3_DIR := $(FINAL_DIR)/bench_ways3
 FINAL_WAYS3_BIN := $(FINAL_WAYS3_DIR)/obj/makalu_l1d_tb
 WAYS3_RUNS := +test=held_wait_own_fill +test=held_wait_fill_stream +test=held_wait_stale_victim
@@ -102,9 +103,13 @@ WAYS3_RUNS := +test=held_wait_own_fill +test=held_wait_fill_stream +test=held_wa
 
 $(FINAL_WAYS3_BIN): $(FINAL_CELLS) $(wildcard $(FINAL_SRC)/design.json $(FINAL_SRC)/rtl/*.sv $(FINAL_SRC)/tb/*.sv $(FINAL_SRC)/macros/*.sv)
 	@mkdir -p $(FINAL_WAYS3_DIR)
+	sed 's/^  makalu_l1d dut ($$/  makalu_l1d #(.WAYS (WAYS)) dut (/' $(FINAL_SRC)/tb/makalu_l1d_tb.sv > $(FINAL_WAYS3_DIR)/makalu_l1d_tb.sv
+	@grep -q '^  makalu_l1d #(.WAYS (WAYS)) dut ($$' $(FINAL_WAYS3_DIR)/makalu_l1d_tb.sv \
+	  || { echo "the bench's instance of makalu_l1d was not found"; exit 1; }
 	cd $(FINAL_SRC) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -DMAKALU_TB_WAYS=3 \
 	  --top-module $$($(FINAL_ENTRY) bench top) -Mdir $(CURDIR)/$(FINAL_WAYS3_DIR)/obj -o makalu_l1d_tb \
-	  $$($(FINAL_ENTRY) bench files) $$($(FINAL_ENTRY) files) $(FINAL_MACROS) \
+	  $$($(FINAL_ENTRY) bench files | sed 's|^tb/makalu_l1d_tb.sv$$|$(CURDIR)/$(FINAL_WAYS3_DIR)/makalu_l1d_tb.sv|') \
+	  $$($(FINAL_ENTRY) files) $(FINAL_MACROS) \
 	  $(CURDIR)/$(FINAL_CELLS) > $(CURDIR)/$(FINAL_WAYS3_DIR)/build.log 2>&1
 
 final-bench-ways3: final-src $(FINAL_CELLS)

@@ -76,9 +76,13 @@ ECO1_WAYS3_BIN := $(ECO1_WAYS3_DIR)/obj/makalu_l1d_tb
 
 $(ECO1_WAYS3_BIN): $(FINAL_CELLS) $(wildcard $(ECO1_SRC)/design.json $(ECO1_SRC)/rtl/*.sv $(ECO1_SRC)/tb/*.sv $(ECO1_SRC)/macros/*.sv)
 	@mkdir -p $(ECO1_WAYS3_DIR)
+	sed 's/^  makalu_l1d dut ($$/  makalu_l1d #(.WAYS (WAYS)) dut (/' $(ECO1_SRC)/tb/makalu_l1d_tb.sv > $(ECO1_WAYS3_DIR)/makalu_l1d_tb.sv
+	@grep -q '^  makalu_l1d #(.WAYS (WAYS)) dut ($$' $(ECO1_WAYS3_DIR)/makalu_l1d_tb.sv \
+	  || { echo "the bench's instance of makalu_l1d was not found"; exit 1; }
 	cd $(ECO1_SRC) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -DMAKALU_TB_WAYS=3 \
 	  --top-module $$($(ECO1_ENTRY) bench top) -Mdir $(CURDIR)/$(ECO1_WAYS3_DIR)/obj -o makalu_l1d_tb \
-	  $$($(ECO1_ENTRY) bench files) $$($(ECO1_ENTRY) files) $(FINAL_MACROS) \
+	  $$($(ECO1_ENTRY) bench files | sed 's|^tb/makalu_l1d_tb.sv$$|$(CURDIR)/$(ECO1_WAYS3_DIR)/makalu_l1d_tb.sv|') \
+	  $$($(ECO1_ENTRY) files) $(FINAL_MACROS) \
 	  $(CURDIR)/$(FINAL_CELLS) > $(CURDIR)/$(ECO1_WAYS3_DIR)/build.log 2>&1
 
 final-eco1-bench-ways3: final-eco1-src $(FINAL_CELLS)

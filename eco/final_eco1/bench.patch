@@ -1,12 +1,12 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -64,7 +64,10 @@
-       "+test=workload",
-       "+test=held_wait_own_fill",
-       "+test=held_wait_fill_stream",
--      "+test=held_wait_stale_victim"
-+      "+test=held_wait_stale_victim",
+@@ -61,7 +61,10 @@
+       "+test=reset_reg",
+       "+test=enables",
+       "+test=registers",
+-      "+test=workload"
++      "+test=workload",
 +      "+test=random +seed=4 +merge_off",
 +      "+test=random +seed=5 +merge_off",
 +      "+test=switch"
@@ -16,7 +16,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
 --- a/tb/makalu_l1d_tb.sv
 +++ b/tb/makalu_l1d_tb.sv
-@@ -117,6 +117,8 @@
+@@ -115,6 +115,8 @@
    string       test_name;
    string       revision_name;
    bit          final_drop = 1'b0;
@@ -25,7 +25,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
    int          counter_count = 0;
    int unsigned seed;
    bit          ways_stress;
-@@ -246,6 +248,25 @@
+@@ -244,6 +246,25 @@
    bit           store_fetch = 1'b0;
    int           fetch_latency = 0;
  
@@ -51,7 +51,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
    // A store whose order against a fill is free stays undecided until the bank shows the order. An
    // eviction or the store's response puts the store first, and the fill's last beat puts the fill first.
    logic         free_order = 1'b0;
-@@ -731,6 +752,12 @@
+@@ -729,6 +750,12 @@
        group_off_write_back();
        return STORE_HIT;
      end
@@ -64,7 +64,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      index = record_index(line);
      if (index >= 0) begin
        merge_held(index, chunk, enables, wdata);
-@@ -772,7 +799,11 @@
+@@ -770,7 +797,11 @@
      store_decision_t decision;
      response_t       entry;
      int              position;
@@ -76,7 +76,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      position = find_response(store_queue, id);
      if (position < 0) begin
        fail($sformatf("model: store %h accepted in cycle %0d is not outstanding", line_of(request.address), id));
-@@ -788,8 +819,9 @@
+@@ -786,8 +817,9 @@
      end
      entry.deferred = (decision == STORE_WAIT);
      entry.hit = (decision == STORE_HIT);
@@ -87,7 +87,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
        STORE_OPEN: entry.answer_cycle = 4'd3;
        default: entry.answer_cycle = 4'd0;
      endcase
-@@ -850,7 +882,39 @@
+@@ -848,7 +880,39 @@
    endfunction
  
    function automatic bit holding_requests();
@@ -128,7 +128,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
    endfunction
  
    // A fill taken while the store is undecided goes into the model after the decision, in the order
-@@ -971,6 +1035,11 @@
+@@ -969,6 +1033,11 @@
    function automatic void check_request_timing(request_t request);
      int unsigned elapsed;
      string       reference;
@@ -140,7 +140,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      case (request.timing)
        TIMING_AFTER_BEAT0: begin
          elapsed = cycle - beat0_cycle;
-@@ -1006,6 +1075,8 @@
+@@ -1004,6 +1073,8 @@
      check_request_timing(request);
      last_accept_cycle = cycle;
      head_offered = 1'b0;
@@ -149,7 +149,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      behind = holding_requests() || (final_drop && waiting_released);
      entry = '0;
      entry.either = in_window(line) && !behind;
-@@ -1025,6 +1096,10 @@
+@@ -1023,6 +1094,10 @@
        fail($sformatf("stimulus: request to line %h while a fill to its set is open", line));
      if (!entry.either && either_line_pending(line))
        fail($sformatf("stimulus: request to line %h behind an unresolved store", line));
@@ -160,7 +160,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      if (enables_settle != 0) begin
        mark_uncertain(COUNT_BUFFER_LOADS);
        mark_uncertain(COUNT_WRITEBACKS);
-@@ -1296,6 +1371,10 @@
+@@ -1294,6 +1369,10 @@
      end
      if (free_store_valid && store_queue[0].accepted == free_store_id)
        resolve_free_store(1'b0);
@@ -171,7 +171,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      entry = store_queue[0];
      if (entry.deferred) begin
        fail($sformatf("store %h.%0d answered before it could be decided", entry.line, entry.chunk));
-@@ -1369,6 +1448,8 @@
+@@ -1367,6 +1446,8 @@
      expected = evict_queue[0];
      if (evict_addr != expected.line)
        fail($sformatf("evict_addr %h, expected %h", evict_addr, expected.line));
@@ -180,7 +180,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      if (evict_last != evict_beat)
        fail($sformatf("evict_last %0d on beat %0d of %h", evict_last, evict_beat, expected.line));
      if (evict_data != expected.data[256*evict_beat +: 256])
-@@ -1538,6 +1619,10 @@
+@@ -1536,6 +1617,10 @@
        if (free_store_valid)
          resolve_free_store(1'b1);
        waiting_released = 1'b0;
@@ -191,7 +191,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
        total_fills += !fill_job.tail;
        fill_opened = 1'b0;
        window_active = 1'b0;
-@@ -1652,6 +1737,11 @@
+@@ -1650,6 +1735,11 @@
    function automatic void request_fill(response_t entry, logic write);
      fill_job_t job;
      request_t  replay;
@@ -203,7 +203,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      // the final drop performs the store, and the core must fetch the line with ownership
      if (final_drop && write) begin
        if (ownership_fill_pending(entry.line))
-@@ -1689,6 +1779,61 @@
+@@ -1687,6 +1777,61 @@
      replay_queue.push_back(replay);
    endfunction
  
@@ -265,7 +265,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
    // random traffic
  
    function automatic logic [31:0] pool_line(int set_pick, int tag_pick);
-@@ -1730,7 +1875,7 @@
+@@ -1728,7 +1873,7 @@
        if (!line_has_fill(line) && !set_blocked(set_of_line(line))) begin
          request = replay_queue[i];
          replay_queue.delete(i);
@@ -274,7 +274,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
          return;
        end
      end
-@@ -1746,7 +1891,7 @@
+@@ -1744,7 +1889,7 @@
        for (int i = 0; i < pool_set_count; i++)
          if (pool_sets[i] == model_buffer_set) begin
            line = pool_line(i, random_below(pool_tag_count));
@@ -283,7 +283,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
            return;
          end
      end
-@@ -1754,7 +1899,7 @@
+@@ -1752,7 +1897,7 @@
        set_pick = random_below(pool_set_count);
        if (!set_blocked(pool_sets[set_pick])) begin
          line = pool_line(set_pick, random_below(pool_tag_count));
@@ -292,7 +292,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
          return;
        end
      end
-@@ -1789,6 +1934,17 @@
+@@ -1787,6 +1932,17 @@
      logic reset_now;
      reset_now = !rst_n;
  
@@ -310,7 +310,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      // readiness
      if (clk_checks_on) begin
        if (reset_now && req_ready)
-@@ -1888,13 +2044,19 @@
+@@ -1886,13 +2042,19 @@
      end
  
      // next inputs
@@ -331,7 +331,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
          fail($sformatf("stimulus: request to %h offered outside the gap between two fill beats",
                         line_of(issue_queue[0].address)));
        head_offered = 1'b1;
-@@ -1941,6 +2103,8 @@
+@@ -1939,6 +2101,8 @@
      quiet_cycles = 0;
      window_active = 1'b0;
      window_victim_valid = 1'b0;
@@ -340,7 +340,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
  
      // the L2 keeps offering what it has not handed over, so a second beat arrives alone and is dropped
      if (fill_phase == FILL_GAP || fill_phase == FILL_BEAT1) begin
-@@ -1976,10 +2140,10 @@
+@@ -1974,10 +2138,10 @@
      read_expect = '0;
      read_mask = '1;
      if (address == REGISTER_ID) begin
@@ -353,7 +353,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      end else if (address == REGISTER_STATUS) begin
        read_expect = {31'd0, init_done_seen && rst_n};
        read_mask = '0;
-@@ -2026,7 +2190,9 @@
+@@ -2024,7 +2188,9 @@
    function automatic void finish_register_write();
      if (axi_job.address != REGISTER_CTRL || !axi_job.strobes[0] || axi_bresp != RESP_OKAY)
        return;
@@ -364,7 +364,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      if (model_count_enable != ctrl_value[2])
        count_enable_settle = 16;
      model_group_enable = ctrl_value[0];
-@@ -2120,6 +2286,8 @@
+@@ -2118,6 +2284,8 @@
      end
      if (aw_fire || w_fire)
        b_samples = 0;
@@ -373,7 +373,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      if (trace && (aw_fire || w_fire || ar_fire))
        $display("%0d register %s%s%s %h", cycle, aw_fire ? "address " : "", w_fire ? "data " : "",
                 ar_fire ? "read " : "", axi_job.address);
-@@ -2151,6 +2319,8 @@
+@@ -2149,6 +2317,8 @@
        if (!ctrl_value[2] || (ctrl_write_in_flight && !axi_job.data[2]))
          count_enable_settle = 16;
        ctrl_value = 32'h7;
@@ -382,7 +382,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
        model_group_enable = 1'b1;
        model_bypass_enable = 1'b1;
        model_count_enable = 1'b1;
-@@ -2177,6 +2347,10 @@
+@@ -2175,6 +2345,10 @@
      drive_awaddr = drive_awvalid ? axi_job.address : 12'(random32());
      drive_wdata = drive_wvalid ? axi_job.data : random32();
      drive_wstrb = drive_wvalid ? axi_job.strobes : 4'(random32());
@@ -393,7 +393,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      drive_araddr = drive_arvalid ? axi_job.address : 12'(random32());
      drive_awprot = 3'(random32());
      drive_arprot = 3'(random32());
-@@ -2258,7 +2432,8 @@
+@@ -2256,7 +2430,8 @@
      int n;
      n = 0;
      while (issue_queue.size() != 0 || drive_req_valid || quiet_cycles < cycles || axi_busy ||
@@ -403,7 +403,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
        step();
        if (++n > limit) begin
          fail($sformatf("bank not quiet after %0d cycles", limit));
-@@ -2499,7 +2674,7 @@
+@@ -2497,7 +2672,7 @@
            job.expect_response = op[345:344];
            job.expect_data = op[247:216];
            job.mask = op[383:352];
@@ -412,7 +412,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
            axi_queue.push_back(job);
          end
          OP_AXI_SYNC:
-@@ -2567,23 +2742,302 @@
+@@ -2565,23 +2740,302 @@
      if (backpressure)
        request_percent = 65;
      start_up();
@@ -717,7 +717,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
    endtask
  
    // core reset in mid-traffic with a request offered in the reset cycle and after it
-@@ -2763,6 +3217,34 @@
+@@ -2761,6 +3215,34 @@
      random_traffic = 1'b0;
      wait_quiet(8);
      read_counters();
@@ -752,7 +752,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
    endtask
  
    task automatic reg_reset_pulse(int low_cycles);
-@@ -2835,6 +3317,56 @@
+@@ -2833,6 +3315,56 @@
      random_traffic = 1'b0;
      wait_quiet(8);
      read_counters();
@@ -809,7 +809,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
    endtask
  
    // each enable changed over AXI while the set buffer is dirty, with traffic running
-@@ -2968,6 +3500,47 @@
+@@ -2966,6 +3498,47 @@
      read_counters();
      if (final_drop)
        run_store_miss_stream();
@@ -857,7 +857,7 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
    endtask
  
    // A unit-stride store stream gives a bank four stores to a new line every 16 cycles. Each line
-@@ -3333,9 +3906,11 @@
+@@ -3331,9 +3904,11 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("max_errors=%d", max_errors));
      ways_stress = $test$plusargs("ways_stress");
@@ -870,16 +870,16 @@ diff -ruN a/tb/makalu_l1d_tb.sv b/tb/makalu_l1d_tb.sv
      counter_count = final_drop ? COUNTERS : COUNTERS - 1;
      trace = $test$plusargs("trace");
      random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ 32'(test_name.len());
-@@ -3475,7 +4050,7 @@
+@@ -3492,7 +4067,7 @@
    // main
    initial begin
      wait (bench_ready);
 -    $display("REVISION %s", final_drop ? "final" : "base");
 +    $display("REVISION %s", revision_name);
      case (test_name)
-       "directed": run_directed();
-       "random": run_random();
-@@ -3487,6 +4062,7 @@
+       "directed": begin
+         run_directed();
+@@ -3508,6 +4083,7 @@
        "held_wait_own_fill": run_held_wait_own_fill();
        "held_wait_fill_stream": run_held_wait_fill_stream();
        "held_wait_stale_victim": run_held_wait_stale_victim();
