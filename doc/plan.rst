@@ -1225,7 +1225,7 @@ switch in both directions in mid-traffic   held lines open across the switch, th
                                            behind it (R36)
 counter freeze by 0x3 then 0x7             merging stays on (R37)
 W before AW                                the holding flop of bit 3 (R39)
-``reg_rst_n`` alone, ``rst_n`` alone        with the bit at 1 in mid-traffic, and an access
+``reg_rst_n`` alone, ``rst_n`` alone       with the bit at 1 in mid-traffic, and an access
                                            in the first cycle after each
 register map                               ``ID`` and ``CTRL[3]`` read back
 =========================================  ================================================

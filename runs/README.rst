@@ -42,18 +42,25 @@ grade-4     a09cc7b+  global route        +0.5      0         +22.6/+9.7   0    
 grade-x     a09cc7b+  global route        -0.4      --        +18.1/+2.0   0         --      7,744.3
 grade-5     a09cc7b+  global route        +1.0      0         +21.1/+7.5   0         --      7,671.7
 signoff-g1  a09cc7b+  4 passes, ECO, GDS  +13.7     0         +14.9/+3.7   0         0       7,671.7
+grt-f2      c3d7a27+  global route        +1.3      0         +18.2/+6.2   0         --      not read
+grt-e1      c3d7a27+  global route        +0.1      0         +11.0/+9.4   0         --      not read
+signoff-e1  c3d7a27+  split, ECO, GDS     +4.2      0         +3.9/+2.0    0         0       7,731.6
 ==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
 
 place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
 place-4 reads -11.8 ps (one endpoint). The DRC figures of route-1 and signoff-1 are the
-router's count after its first pass, and signoff-2's after its last. The slack of signoff-1 to signoff-4 and signoff-f1 is sign-off's, on
-extracted parasitics, and their hold is given at SS and FF. signoff-f1 is the final drop, the base RTL with ``eco/final/rtl.patch``. eco1-1 is the ECO 1
-revision on signoff-f1's route, and its DRC figure is the count of sign-off's routing check
-(the deck found 15 in its sampled windows). eco1-2 is the same ECO with the ECO-placed bank
-routed again in full, placement frozen, in 8 passes. grade-1 to grade-5 are the 1,066 MHz grade, the ECO 1
-sources at 0.9375 ns, and their slack is against that period. place-1's figures leave out setup paths from
-``scan_en``, which the flow left free at the 1 ns period; the flow's constraints now cut
-those, since ``scan_en`` is held at 0 in ``func`` and shifts at 10 ns.
+router's count after its first pass, and signoff-2's after its last. The slack of signoff-1
+to signoff-4 and signoff-f1 is sign-off's, on extracted parasitics, and their hold is given
+at SS and FF. signoff-f1 is the final drop, the base RTL with ``eco/final/rtl.patch``.
+eco1-1 is the ECO 1 revision on signoff-f1's route, and its DRC figure is the count of
+sign-off's routing check (the deck found 15 in its sampled windows). eco1-2 is the same ECO
+with the ECO-placed bank routed again in full, placement frozen, in 8 passes. grt-f2, grt-e1
+and signoff-e1 are the final drop and the ECO 1 revision after the mend of R55 (c3d7a27),
+laid out anew from synthesis, and signoff-e1's figures are sign-off's. grade-1 to grade-5
+are the 1,066 MHz grade, the ECO 1 sources at 0.9375 ns, and their slack is against that
+period. place-1's figures leave out setup paths from ``scan_en``, which the flow left free
+at the 1 ns period; the flow's constraints now cut those, since ``scan_en`` is held at 0 in
+``func`` and shifts at 10 ns.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run (``signoff run --record``).
 
@@ -104,3 +111,6 @@ Records:
   branches (grade-1 to grade-5, grade-x)
 * ``signoff-g1.rst``: the grade's route of grade-5, its timing ECO and sign-off run, with the
   slew miss on one net and the repair stage that followed
+* ``relayout-1.rst``: the final drop and the ECO 1 revision laid out again after R55, the
+  slew of the chunk-select trees at FF, the slew repair stage and what its second route
+  moved, and the sign-off of the ECO 1 revision (signoff-e1)

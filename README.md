@@ -6,9 +6,10 @@ Makalu-L1D is one 16 KB bank of a low-voltage L1 data cache in ASAP7. Its 64 set
 row read for a store, merges later stores to that set and writes the row back when a store
 or fill to another set arrives. The bank takes one request a cycle, returns 16 bytes a
 cycle and answers every load hit five cycles after its request. The final drop adds
-store-miss merging (`eco/final/`), and ECO 1 adds the merge disable `CTRL[3]` as an ECO on
-the final drop's routed database (`eco/final_eco1/`). The 1,066 MHz grade implements the
-ECO 1 revision again at 0.9375 ns in the same outline, pins and macro placement. See
+store-miss merging (`eco/final/`), and ECO 1 adds the merge disable `CTRL[3]`
+(`eco/final_eco1/`). Both are laid out by the base revision's flow from a synthesis of
+their own sources. The 1,066 MHz grade implements the ECO 1 revision again at 0.9375 ns in
+the same outline, pins and macro placement. See
 [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout of the base revision, run signoff-4](runs/routed.png)
@@ -19,38 +20,43 @@ Figures are from `signoff run` on each revision's extracted full route ([runs/](
 
 | Target | Base (`makalu_l1d`) | Final drop (`makalu_l1d_final`) | ECO 1 (`makalu_l1d_final_eco1`) | 1,066 MHz (`makalu_l1d_1066`) |
 |---|---|---|---|---|
-| Run and commit | signoff-4: RTL a09cc7b, flow a11e9c6, records 008036b | signoff-f1: a09cc7b with `eco/final/rtl.patch`, flow 0b6e9b3, bench 5c3a670 | eco1-2: route scripts ee728d5, signed off at cfa8ae9 | signoff-g1: flow 3d19010, sign-off run at edc3ba2; not signed off (slew) |
-| Setup at SS 0.63 V 100 C, 5% OCV: 960 MHz (1,041.6 ps), grade 0.9375 ns | +9.9 ps (TT +159.2, FF +229.0) | +3.4 ps (TT +182.1, FF +232.4) | +2.5 ps (TT +166.8, FF +245.3) | +13.7 ps (TT +130.1, FF +156.4) at 0.9375 ns |
-| Hold at SS and FF | +13.8, +2.9 ps | +7.8, +5.6 ps | +9.8, +2.4 ps | +14.9, +3.7 ps |
-| Cells, about 46,000 | 46,290 synthesized, 50,912 after repair | 48,238, 52,686 | 48,355 resynthesized; 41 added, 68 resized, none moved | 48,096 synthesized, 52,493 placed |
-| Utilization of the scan netlist, 44% (final drop near 48%) | 43.8% (place-6) | 46.22% (grt-f1) | as the final drop | 46.23% (grade-1) |
-| Outline 1.5:1, die 29,000 to 29,120 um2 | 208.98 x 139.32 um, 29,115.1 um2 | frozen to the base | frozen to the base | pins, pin order and outline frozen to the final drop |
-| Port registers within 5% of the period of the clock mean | 45.5 ps (limit 52.1) | 40.1 ps | 40.0 ps | 35.4 ps (limit 46.9) |
-| Load hit latency 5 cycles, array and buffer | 5, 5 | 5, 5 | 5, 5 | 5, 5 |
-| Throughput, accepted and load bytes a kilocycle (1,000, 16,000) | 1,000, 16,000 | 1,000, 16,000 | 1,000, 16,000; 1,000 with merging off | 1,000, 16,000; 1,000 with merging off |
-| SLVT at most 32% | 4.05% | 3.54% | 3.67% | 6.15% |
-| IR drop at most 3%, 4 and 0.6 mW a data and tag macro (grade 4.45 and 0.67 mW) | 2.27% VDD, 1.08% VSS | 2.27%, 1.07% | 2.27%, 1.07% | 2.51%, 1.19% |
-| Slew 320 ps, router markers, DRC, LVS | met, 0, clean, clean | met, 0, clean, clean | met, 0, clean, clean | 27 pins over at FF (worst 350.1 ps), 0, clean, clean |
-| Bench runs on RTL and both netlists | 9 of 9 | 9 of 9 | 12 of 12 | 12 of 12 |
-| Coverage 90% of lines and branches; mutants 85% of 30, 70% of 20 | 99.75%, 99.48%; 29, 18 | 99.80%, 99.57%; 29, 18 | 99.80%, 99.58%; 29, 18 | 99.80%, 99.58%; 29, 18 |
+| Run and commit | signoff-4: RTL a09cc7b, flow a11e9c6, records 008036b | relayout-1 at ba577b3: no finished layout, not signed off | signoff-e1 (relayout-1) at ba577b3: not signed off (slew at FF) | signoff-g1 at edc3ba2, on the sources before R55: not signed off (slew) |
+| Setup at SS 0.63 V 100 C, 5% OCV: 960 MHz (1,041.6 ps), grade 0.9375 ns | +9.9 ps (TT +159.2, FF +229.0) | +1.3 ps at global route | +4.2 ps (TT +180.6, FF +214.0) | +13.7 ps (TT +130.1, FF +156.4) at 0.9375 ns |
+| Hold at SS and FF | +13.8, +2.9 ps | +18.2, +6.2 ps at global route | +3.9, +2.0 ps | +14.9, +3.7 ps |
+| Cells, about 46,000 | 46,290 synthesized, 50,912 after repair | 48,310 synthesized | 48,409 synthesized, 53,201 in the layout | 48,096 synthesized, 52,493 placed |
+| Utilization of the scan netlist, 44% (final drop near 48%) | 43.8% (place-6) | 46.6% (relayout-1) | as the final drop | 46.23% (grade-1) |
+| Outline 1.5:1, die 29,000 to 29,120 um2 | 208.98 x 139.32 um, 29,115.1 um2 | frozen to the base | pins, pin order and outline frozen to the final drop | pins, pin order and outline frozen to the final drop |
+| Port registers within 5% of the period of the clock mean | 45.5 ps (limit 52.1) | not read | 41.0 ps | 35.4 ps (limit 46.9) |
+| Load hit latency 5 cycles, array and buffer | 5, 5 | 5, 5 (bench) | 5, 5 | 5, 5 |
+| Throughput, accepted and load bytes a kilocycle (1,000, 16,000) | 1,000, 16,000 | 1,000, 16,000 (bench) | 1,000, 16,000; 1,000 with merging off | 1,000, 16,000; 1,000 with merging off |
+| SLVT at most 32% | 4.05% | not read | 2.86% | 6.15% |
+| IR drop at most 3%, 4 and 0.6 mW a data and tag macro (grade 4.45 and 0.67 mW) | 2.27% VDD, 1.08% VSS | not read | 2.27%, 1.07% | 2.51%, 1.19% |
+| Slew 320 ps, router markers, DRC, LVS | met, 0, clean, clean | 42 pins over at FF after the first route | 47 pins over at FF (worst 347.7 ps), 0, clean, clean | 27 pins over at FF (worst 350.1 ps), 0, clean, clean |
+| Bench runs on RTL and both netlists | 9 of 9 | 9 of 9 on the RTL | 12 of 12 | 12 of 12 |
+| Coverage 90% of lines and branches; mutants 85% of 30, 70% of 20 | 99.75%, 99.48%; 29, 18 | not run | 99.80%, 99.59%; passed | 99.80%, 99.58%; 29, 18 |
 
 The macros' timing views are typical-only fakeram views, so every timing figure that
 involves a macro is an estimate.
 
 ## Status
 
-The base revision, the final drop and the ECO 1 revision are signed off. In run eco1-2,
-`make signoff` at cfa8ae9 gave `SIGNOFF PASS` on all three, and the own checks and DEF
-comparisons passed. Release 1.0 (base and final drop) is tagged `v1.0` at 5c3a670, and
-release 1.1 (adding ECO 1) `v1.1` at 8676f31. `signoff run --release` passed on every
-configuration of each (records release-1.0 and release-1.1). Release 1.2, the 1,066 MHz
-grade, is in progress and is not signed off. RTL freeze is at a09cc7b, and since then an
-RTL change needs a reason from a report, a review or a failing test.
+Releases 1.0 (base and final drop) and 1.1 (adding ECO 1) are tagged `v1.0` at 5c3a670 and
+`v1.1` at 8676f31, and `signoff run --release` passed on every configuration of each
+(records release-1.0 and release-1.1). Review row R55 then found that the final drop's
+scheduler let fills overtake a store that waits for room, in the final drop and in ECO 1
+with `CTRL[3]` = 0. The mend (c3d7a27) changes both revisions' RTL, so neither released
+layout stands for the current sources, and neither revision is signed off again yet
+(relayout-1). The ECO 1 revision's new layout fails sign-off only on slew at FF, and the
+final drop's new layout is not finished. The base revision is unchanged. Release 1.2, the
+1,066 MHz grade, is deferred, and its sources follow the ECO 1 sources. RTL freeze is at
+a09cc7b, and since then an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Open items
 
-- The 1,066 MHz grade is not signed off. Its sign-off run signoff-g1 fails only on slew: 27 loads of one 95-load net stand up to 30 ps over 320 ps. The grade's slew repair stage (`flow/final_1066_slew.tcl`) now splits that net and routes the bank again with placement frozen; that route (about 2 h) and its sign-off have not run yet.
-- The stage hashes now name sources from the checkout (rebuild-1). The final drop was rebuilt under them to the released figures, and the ECO 1 revision's rebuild, killed for memory, runs again with the next `make signoff`.
+- Slew at FF on the chunk-select buffer trees (relayout-1). Global routing reads these nets far under the limit (201 ps for one that extracts at 330 ps), so the repairs before the route leave buffers with 80 to 141 loads. The slew repair stage (`flow/slew_split.tcl`, `ROUTE_SLEW_REPAIR = 1` for the final drop, ECO 1 and the grade) splits each violating net and routes the bank again, but that route moved another net of the tree from 287.7 to 347.7 ps in ECO 1 (47 pins over). A split at the limit is therefore not enough: the fix belongs before the route (a fanout bound for the flow's own repair, or a split with a wide margin), and each try costs a route of about 1 h 25 min.
+- The final drop's current RTL has no finished layout. After its slew stage, the timing ECO needed a hold buffer and started the router on the routed bank, which reworks it, and that run was stopped (relayout-1).
+- The 1,066 MHz grade is not signed off, and its sources changed with R55. Its run signoff-g1, on the sources before R55, failed only on slew at FF.
 - The timing ECO's last fallback (sizing and hold buffers) reroutes the whole bank. A full route with frozen placement is the tried way (eco1-2).
 - The grade's functional SDC is a copy of the released one with the grade's period and the `scan_in` setup cut, because a variable in the released file would change the 960 MHz revisions' synthesis hash and rebuild the base revision. The grade's hold at FF has 3.7 ps of margin (signoff-g1).
 - Sign-off adds each macro's clock power to the specification's, so the IR figures are pessimistic (3.33 mW a tag macro, 6.77 mW a data macro, ir-copies).
@@ -58,13 +64,13 @@ RTL change needs a reason from a report, a review or a failing test.
 - Three mutants survive in the base revision and the final drop. By our reasoning none can change an output (function-1).
 - `change_before_fill_victim` accepts either order, but the design takes the store first, so the fill-first expectations never run.
 - The Murphi models leave out parts of each revision ([model/murphi/README.rst](model/murphi/README.rst)), and one final-drop rule rests on a case worked by hand.
-- The bench never runs shift mode, `WAYS` = 3 or a counter wrap. `scripts/scan_shift.py` shifts the chains on the netlist instead.
+- The bench never runs shift mode or a counter wrap, and runs `WAYS` = 3 only for the held-wait cases (`make final-bench-ways3`, `final-eco1-bench-ways3`, outside sign-off), since the case files are made for four ways. `scripts/scan_shift.py` shifts the chains on the netlist instead.
 - Port register skew and the load latency are held by `signoff`'s clocks check and goals, with no script of ours.
-- Base hold at FF has 2.9 ps of margin, and its port flops sit 6.6 ps under their limit (signoff-4). ECO 1 has 2.5 ps of setup at SS and 2.4 ps of hold at FF (eco1-2).
-- `make ci` ran 20.0 minutes (1,202 s, exit 0) from a fresh clone at 0f3e875 with an empty HOME, with the grade's lock, design and bench checks and its flow through placement added (18.3 minutes at 8676f31).
+- Base hold at FF has 2.9 ps of margin, and its port flops sit 6.6 ps under their limit (signoff-4). ECO 1 has 4.2 ps of setup at SS and 2.0 ps of hold at FF (signoff-e1).
+- `make ci` ran 20.0 minutes (1,202 s, exit 0) from a fresh clone at 0f3e875 with an empty HOME (18.3 minutes at 8676f31). It was not rerun locally with the three-way bench builds added at 365c441.
 - The final drop's 165 store misses a kilocycle have no bound, since the specification gives none.
 - The LEF and Liberty views are committed under `views/`, and sign-off holds them equal to rebuilt ones.
-- The ECO 1 script finds the nets to gate by random simulation, so a change of the final drop's synthesis can make it gate other nets, which equivalence then judges.
+- The ECO 1 revision's first layout, a netlist change on the final drop's routed database with the bank routed again with placement frozen (eco1-2), is no longer built, and with it the frozen placement and clock tree against the final drop and the goals on cells moved and added. Its scripts (`flow/eco1.tcl`, `eco1_locate.py`, `eco1_reference.tcl`, `eco1_patch.tcl`, `eco1_patch.v`, `eco1_patch_cells.py`, `eco1_route.tcl`, `eco1_full_route.tcl`, `eco1_picture.tcl`) stay in the tree and run with `make layout-final-eco1` at 129cc64.
 - On a busy machine the base pipeline model once ran past its 300 s limit (288 s alone).
 
 ## Building and testing
@@ -74,8 +80,8 @@ RTL change needs a reason from a report, a review or a failing test.
 | `make test`, `test-final`, `test-final-eco1` | case files, then `signoff run --only lock,design,bench,coverage,mutants` on each revision |
 | `make place`, `check-floorplan`, `early` | flow through placement and chain stitching, the floorplan and scan check, `signoff run --early` |
 | `make cts`, `grt`, `route`, `eco`, `final` | the base flow stage by stage to GDS |
-| `make final-src`, `place-final`, `grt-final`, `layout-final` | the final drop's patched copy and its flow; `check-floorplan-final`, `early-final` |
-| `make final-eco1-src`, `synth-final-eco1`, `layout-final-eco1` | the ECO 1 copy, its resynthesis, and the ECO on the final drop's route; `early-final-eco1` |
+| `make final-src`, `place-final`, `grt-final`, `layout-final` | the final drop's patched copy and its flow; `check-floorplan-final`, `early-final`, `final-bench-ways3` (the held-wait runs with three ways) |
+| `make final-eco1-src`, `synth-final-eco1`, `place-final-eco1`, `layout-final-eco1` | the ECO 1 copy and its flow; `early-final-eco1` on its synthesis, `final-eco1-bench-ways3` |
 | `make final-1066-src`, `synth-1066`, `place-1066`, `grt-1066`, `layout-1066` | the 1,066 MHz grade's copy of the ECO 1 sources and its flow; `check-floorplan-1066`, `early-1066`, `test-1066`, `family-1066` (worst slack of each budget family on one stage) |
 | `make signoff` | rebuilds and signs off the three revisions and the grade and compares their DEFs (hours); `signoff-base`, `signoff-final`, `signoff-final-eco1`, `signoff-1066` do one |
 | `make views`, `views-final`, `views-final-eco1`, `views-1066` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
