@@ -104,6 +104,19 @@ and IR. The cases now run inside the directed run (ba577b3).
 The three-way builds (``make final-bench-ways3``, ``final-eco1-bench-ways3``) pass all three
 families: 9,698, 5,950 and 4,550 cycles.
 
+Base revision
+-------------
+
+The base revision was rebuilt from an empty build folder with the clock tree repair's
+limit taken from the loaded clock, and ``make signoff-base SIGNOFF_ARGS=--record`` at
+57b9245 (run signoff-5) gave ``SIGNOFF PASS`` with 29 checks passed. Its figures equal
+signoff-4's: setup +9.9 ps at SS (TT +159.2, FF +229.0), hold +13.8 ps at SS and +2.9 ps
+at FF, port skew 45.5 ps, IR drop 2.27%, SLVT 4.05%, so ``runs/signoff.csv`` did not change
+for it. The own checks passed.
+
+``make compare-defs`` was not run: the final drop's routed DEF in the build folder is from
+its first route, before the slew stage, and is not the layout of record.
+
 Runs stopped
 ------------
 

@@ -20,7 +20,7 @@ Figures are from `signoff run` on each revision's extracted full route ([runs/](
 
 | Target | Base (`makalu_l1d`) | Final drop (`makalu_l1d_final`) | ECO 1 (`makalu_l1d_final_eco1`) | 1,066 MHz (`makalu_l1d_1066`) |
 |---|---|---|---|---|
-| Run and commit | signoff-4: RTL a09cc7b, flow a11e9c6, records 008036b | relayout-1 at ba577b3: no finished layout, not signed off | signoff-e1 (relayout-1) at ba577b3: not signed off (slew at FF) | signoff-g1 at edc3ba2, on the sources before R55: not signed off (slew) |
+| Run and commit | signoff-4: RTL a09cc7b, flow a11e9c6, records 008036b; rebuilt by signoff-5 at 57b9245 with equal figures, `SIGNOFF PASS` | relayout-1 at ba577b3: no finished layout, not signed off | signoff-e1 (relayout-1) at ba577b3: not signed off (slew at FF) | signoff-g1 at edc3ba2, on the sources before R55: not signed off (slew) |
 | Setup at SS 0.63 V 100 C, 5% OCV: 960 MHz (1,041.6 ps), grade 0.9375 ns | +9.9 ps (TT +159.2, FF +229.0) | +1.3 ps at global route | +4.2 ps (TT +180.6, FF +214.0) | +13.7 ps (TT +130.1, FF +156.4) at 0.9375 ns |
 | Hold at SS and FF | +13.8, +2.9 ps | +18.2, +6.2 ps at global route | +3.9, +2.0 ps | +14.9, +3.7 ps |
 | Cells, about 46,000 | 46,290 synthesized, 50,912 after repair | 48,310 synthesized | 48,409 synthesized, 53,201 in the layout | 48,096 synthesized, 52,493 placed |
@@ -47,7 +47,8 @@ scheduler let fills overtake a store that waits for room, in the final drop and 
 with `CTRL[3]` = 0. The mend (c3d7a27) changes both revisions' RTL, so neither released
 layout stands for the current sources, and neither revision is signed off again yet
 (relayout-1). The ECO 1 revision's new layout fails sign-off only on slew at FF, and the
-final drop's new layout is not finished. The base revision is unchanged. Release 1.2, the
+final drop's new layout is not finished. The base revision, rebuilt from an empty build
+folder, signed off again with signoff-4's figures (signoff-5). Release 1.2, the
 1,066 MHz grade, is deferred, and its sources follow the ECO 1 sources. RTL freeze is at
 a09cc7b, and since then an RTL change needs a reason from a report, a review or a failing
 test.
