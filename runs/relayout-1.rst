@@ -104,6 +104,11 @@ and IR. The cases now run inside the directed run (ba577b3).
 The three-way builds (``make final-bench-ways3``, ``final-eco1-bench-ways3``) pass all three
 families: 9,698, 5,950 and 4,550 cycles.
 
+.. figure:: routed_eco1_relayout.png
+
+   The ECO 1 revision's layout of signoff-e1, from the flow's final picture (scaled to 900
+   pixels).
+
 Base revision
 -------------
 
