@@ -132,6 +132,7 @@ test-final: final-src
 
 # The final drop runs the base revision's flow in a variant of its own, from the patched RTL.
 FINAL_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=final ROUTE_SLEW_REPAIR=1 \
+	FLOW_CONFIG="flow/config.mk flow/final_drop.mk" VARIANT_PLACE_INPUTS=flow/place_fanout.tcl \
 	VERILOG_FILES="$$($(FINAL_ENTRY) files | sed 's|^|$(CURDIR)/$(FINAL_SRC)/|' | tr '\n' ' ')"
 
 place-final: final-src

@@ -105,12 +105,13 @@ test-final-eco1: final-eco1-src
 
 # The ECO 1 revision's flow variant, the final drop's flow from a synthesis of its own sources
 ECO1_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=final_eco1 ROUTE_SLEW_REPAIR=1 \
+	FLOW_CONFIG="flow/config.mk flow/final_drop.mk" VARIANT_PLACE_INPUTS=flow/place_fanout.tcl \
 	VERILOG_FILES="$$($(ECO1_ENTRY) files | sed 's|^|$(CURDIR)/$(ECO1_SRC)/|' | tr '\n' ' ')"
-ECO1_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ECO1_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/final_drop.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=final_eco1 WAYS=$(WAYS)
 ECO1_RESULTS := build/flow/results/asap7/makalu_l1d/final_eco1
 
-.PHONY: synth-final-eco1 early-final-eco1 place-final-eco1 layout-final-eco1
+.PHONY: synth-final-eco1 early-final-eco1 place-final-eco1 grt-final-eco1 layout-final-eco1
 
 synth-final-eco1: final-eco1-src
 	$(ECO1_FLOW) synth
@@ -122,6 +123,9 @@ early-final-eco1: synth-final-eco1
 
 place-final-eco1: final-eco1-src
 	$(ECO1_FLOW) place
+
+grt-final-eco1: final-eco1-src
+	$(ECO1_FLOW) grt
 
 layout-final-eco1: final-eco1-src
 	$(ECO1_FLOW) final

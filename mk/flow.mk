@@ -25,12 +25,13 @@ OPENROAD_PYTHON = openroad -python -no_splash -exit
 FLOW_RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC ?= constraints/makalu_l1d_func.sdc
 # scripts that a variant's own settings add to a stage
+VARIANT_PLACE_INPUTS ?=
 VARIANT_CTS_INPUTS ?=
 VARIANT_GRT_INPUTS ?=
 VARIANT_ECO_INPUTS ?=
 SYNTH_INPUTS = $(FLOW_RTL) flow/synth.tcl $(FLOW_SDC)
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/supplies.tcl flow/place_checks.tcl flow/place_report.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/supplies.tcl flow/place_checks.tcl flow/place_report.tcl $(VARIANT_PLACE_INPUTS)
 CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl flow/stage_report.tcl $(VARIANT_CTS_INPUTS)
 GRT_INPUTS = flow/global_route_layers.tcl flow/global_route_report.tcl flow/stage_report.tcl $(VARIANT_GRT_INPUTS)
 ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/stage_report.tcl $(VARIANT_ECO_INPUTS)

@@ -46,6 +46,8 @@ grt-f2      c3d7a27+  global route        +1.3      0         +18.2/+6.2   0    
 grt-e1      c3d7a27+  global route        +0.1      0         +11.0/+9.4   0         --      not read
 signoff-e1  c3d7a27+  split, ECO, GDS     +4.2      0         +3.9/+2.0    0         0       7,731.6
 signoff-5   a09cc7b   8 passes, ECO, GDS  +9.9      0         +13.8/+2.9   0         0       7,317.7
+grt-f3      9aaa881+  global route        -7.1      not read  +18.0/+9.8   0         --      not read
+grt-e2      9aaa881+  global route        -5.2      not read  +16.5/+7.0   0         --      not read
 ==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
 
 place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
@@ -58,7 +60,9 @@ sign-off's routing check (the deck found 15 in its sampled windows). eco1-2 is t
 with the ECO-placed bank routed again in full, placement frozen, in 8 passes. grt-f2, grt-e1
 and signoff-e1 are the final drop and the ECO 1 revision after the mend of R55 (c3d7a27),
 laid out anew from synthesis, and signoff-e1's figures are sign-off's. signoff-5 is the base
-revision rebuilt from an empty build folder. grade-1 to grade-5 are the 1,066 MHz grade, the
+revision rebuilt from an empty build folder. grt-f3 and grt-e2 are the final drop and the
+ECO 1 revision with the fanout bound of 64 and the 20% slew margin of ``flow/final_drop.mk``
+in the placement's repair (relayout-2). grade-1 to grade-5 are the 1,066 MHz grade, the
 ECO 1 sources at 0.9375 ns, and their slack is against that period. place-1's figures leave
 out setup paths from ``scan_en``, which the flow left free at the 1 ns period; the flow's
 constraints now cut those, since ``scan_en`` is held at 0 in ``func`` and shifts at 10 ns.
