@@ -55,7 +55,7 @@ test.
 
 ## Open items
 
-- Slew at FF on the chunk-select buffer trees (relayout-1). Global routing reads these nets far under the limit (201 ps for one that extracts at 330 ps), so the repairs before the route leave buffers with 80 to 141 loads. The slew repair stage (`flow/slew_split.tcl`, `ROUTE_SLEW_REPAIR = 1` for the final drop, ECO 1 and the grade) splits each violating net and routes the bank again, but that route moved another net of the tree from 287.7 to 347.7 ps in ECO 1 (47 pins over). A split at the limit is therefore not enough: the fix belongs before the route (a fanout bound for the flow's own repair, or a split with a wide margin), and each try costs a route of about 1 h 25 min.
+- Slew at FF on the chunk-select buffer trees (relayout-1). Global routing reads these nets far under the limit (201 ps for one that extracts at 330 ps), so the repairs before the route leave buffers with 80 to 141 loads. The slew repair stage (`flow/slew_split.tcl`, `ROUTE_SLEW_REPAIR = 1` for the final drop, ECO 1 and the grade) splits each violating net and routes the bank again, but that route moved another net of the tree from 287.7 to 347.7 ps in ECO 1 (47 pins over). A split at the limit is therefore not enough. The final drop and ECO 1 now bound fanout at 64 and aim 20% under the limit in the placement's repair (`flow/final_drop.mk`). That reads -7.1 and -5.2 ps of setup at global route, with no overflow (relayout-2). It is not routed yet, so whether it removes the slew misses is not known.
 - The final drop's current RTL has no finished layout. After its slew stage, the timing ECO needed a hold buffer and started the router on the routed bank, which reworks it, and that run was stopped (relayout-1).
 - The 1,066 MHz grade is not signed off, and its sources changed with R55. Its run signoff-g1, on the sources before R55, failed only on slew at FF.
 - The timing ECO's last fallback (sizing and hold buffers) reroutes the whole bank. A full route with frozen placement is the tried way (eco1-2).
