@@ -43,16 +43,16 @@ makalu_l1d_final_eco1,bench_load_latency_array,5
 makalu_l1d_final_eco1,bench_load_latency_buffer,5
 makalu_l1d_final_eco1,bench_merge_off_accepted_per_kcycle,1000
 makalu_l1d_final_eco1,bench_store_misses_per_kcycle,165
-makalu_l1d_final_eco1,cell_area_um2,7731.6
+makalu_l1d_final_eco1,cell_area_um2,7767.32
 makalu_l1d_final_eco1,core_area_um2,27789.5
 makalu_l1d_final_eco1,die_area_um2,29115.1
 makalu_l1d_final_eco1,excepted_endpoints,0
 makalu_l1d_final_eco1,exceptions,2
-makalu_l1d_final_eco1,hold_slack_ns,0.002025
+makalu_l1d_final_eco1,hold_slack_ns,0.001371
 makalu_l1d_final_eco1,load_latency_difference,0
 makalu_l1d_final_eco1,period_ns,1.0416
-makalu_l1d_final_eco1,power_mw,83.7799
-makalu_l1d_final_eco1,setup_slack_ns,0.004245
+makalu_l1d_final_eco1,power_mw,83.8131
+makalu_l1d_final_eco1,setup_slack_ns,0.000167
 makalu_l1d_final_eco1,synth_cells,48409
 makalu_l1d_final_eco1,timed_endpoints,44298
-makalu_l1d_final_eco1,wire_length_um,486619
+makalu_l1d_final_eco1,wire_length_um,487337
