@@ -24,5 +24,11 @@ export PLACE_MAX_FANOUT = 64
 # detailed route
 
 # eco
+# The final drop's sign-off read one path 1.9 ps under the timing ECO's own reading (rst_n to
+# axi_rdata[23], -0.9 against +1.0 ps at SS, run relayout-3), so its ECO repairs setup to 5 ps.
+# The ECO 1 revision keeps the margin of 0, under which it signed off (signoff-e2).
+ifeq ($(FLOW_VARIANT),final)
+export ECO_SETUP_MARGIN = 5
+endif
 
 # finish

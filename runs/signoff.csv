@@ -23,19 +23,19 @@ makalu_l1d_final,bench_load_bytes_per_kcycle,16000
 makalu_l1d_final,bench_load_latency_array,5
 makalu_l1d_final,bench_load_latency_buffer,5
 makalu_l1d_final,bench_store_misses_per_kcycle,165
-makalu_l1d_final,cell_area_um2,7670.63
+makalu_l1d_final,cell_area_um2,7763.86
 makalu_l1d_final,core_area_um2,27789.5
 makalu_l1d_final,die_area_um2,29115.1
 makalu_l1d_final,excepted_endpoints,0
 makalu_l1d_final,exceptions,2
-makalu_l1d_final,hold_slack_ns,0.005567
+makalu_l1d_final,hold_slack_ns,0.002083
 makalu_l1d_final,load_latency_difference,0
 makalu_l1d_final,period_ns,1.0416
-makalu_l1d_final,power_mw,83.6449
-makalu_l1d_final,setup_slack_ns,0.003352
-makalu_l1d_final,synth_cells,48238
+makalu_l1d_final,power_mw,83.8889
+makalu_l1d_final,setup_slack_ns,0.004294
+makalu_l1d_final,synth_cells,48298
 makalu_l1d_final,timed_endpoints,44286
-makalu_l1d_final,wire_length_um,484601
+makalu_l1d_final,wire_length_um,481244
 makalu_l1d_final_eco1,bench_accepted_per_kcycle,1000
 makalu_l1d_final_eco1,bench_cycles,5472
 makalu_l1d_final_eco1,bench_load_bytes_per_kcycle,16000
