@@ -48,6 +48,8 @@ signoff-e1  c3d7a27+  split, ECO, GDS     +4.2      0         +3.9/+2.0    0    
 signoff-5   a09cc7b   8 passes, ECO, GDS  +9.9      0         +13.8/+2.9   0         0       7,317.7
 grt-f3      9aaa881+  global route        -7.1      not read  +18.0/+9.8   0         --      not read
 grt-e2      9aaa881+  global route        -5.2      not read  +16.5/+7.0   0         --      not read
+signoff-e2  c3d7a27+  5 passes, ECO, GDS  +0.2      0         +10.5/+1.4   0         0       7,767.3
+signoff-f2  c3d7a27+  7 passes, ECO, GDS  +4.3      0         +8.9/+2.1    0         0       7,763.9
 ==========  ========  ==================  ========  ========  ===========  ========  ======  ==========
 
 place-3 read -24.6 ps and -1,463 ps with global-route parasitics on the same database, and
@@ -62,7 +64,8 @@ and signoff-e1 are the final drop and the ECO 1 revision after the mend of R55 (
 laid out anew from synthesis, and signoff-e1's figures are sign-off's. signoff-5 is the base
 revision rebuilt from an empty build folder. grt-f3 and grt-e2 are the final drop and the
 ECO 1 revision with the fanout bound of 64 and the 20% slew margin of ``flow/final_drop.mk``
-in the placement's repair (relayout-2). grade-1 to grade-5 are the 1,066 MHz grade, the
+in the placement's repair (relayout-2), and signoff-e2 and signoff-f2 are those layouts routed,
+repaired by the timing ECO and signed off, with sign-off's figures (relayout-3). grade-1 to grade-5 are the 1,066 MHz grade, the
 ECO 1 sources at 0.9375 ns, and their slack is against that period. place-1's figures leave
 out setup paths from ``scan_en``, which the flow left free at the 1 ns period; the flow's
 constraints now cut those, since ``scan_en`` is held at 0 in ``func`` and shifts at 10 ns.
@@ -119,3 +122,6 @@ Records:
 * ``relayout-1.rst``: the final drop and the ECO 1 revision laid out again after R55, the
   slew of the chunk-select trees at FF, the slew repair stage and what its second route
   moved, and the sign-off of the ECO 1 revision (signoff-e1)
+* ``relayout-3.rst``: relayout-2's layouts routed, with no slew miss after extraction, the
+  timing ECO by threshold swaps alone, the final drop's ECO margin of 5 ps after sign-off
+  read 1.9 ps under the ECO, and the sign-off of both revisions (signoff-e2, signoff-f2)

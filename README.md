@@ -14,26 +14,28 @@ the same outline, pins and macro placement. See
 
 ![Routed layout of the base revision, run signoff-4](runs/routed.png)
 
+The final drop's layout of run signoff-f2 is [runs/routed_final_relayout3.png](runs/routed_final_relayout3.png), and ECO 1's of signoff-e2 is [runs/routed_eco1_relayout3.png](runs/routed_eco1_relayout3.png).
+
 ## Targets and results
 
 Figures are from `signoff run` on each revision's extracted full route ([runs/](runs/README.rst)).
 
 | Target | Base (`makalu_l1d`) | Final drop (`makalu_l1d_final`) | ECO 1 (`makalu_l1d_final_eco1`) | 1,066 MHz (`makalu_l1d_1066`) |
 |---|---|---|---|---|
-| Run and commit | signoff-4: RTL a09cc7b, flow a11e9c6, records 008036b; rebuilt by signoff-5 at 57b9245 with equal figures, `SIGNOFF PASS` | relayout-1 at ba577b3: no finished layout, not signed off | signoff-e1 (relayout-1) at ba577b3: not signed off (slew at FF) | signoff-g1 at edc3ba2, on the sources before R55: not signed off (slew) |
-| Setup at SS 0.63 V 100 C, 5% OCV: 960 MHz (1,041.6 ps), grade 0.9375 ns | +9.9 ps (TT +159.2, FF +229.0) | +1.3 ps at global route | +4.2 ps (TT +180.6, FF +214.0) | +13.7 ps (TT +130.1, FF +156.4) at 0.9375 ns |
-| Hold at SS and FF | +13.8, +2.9 ps | +18.2, +6.2 ps at global route | +3.9, +2.0 ps | +14.9, +3.7 ps |
-| Cells, about 46,000 | 46,290 synthesized, 50,912 after repair | 48,310 synthesized | 48,409 synthesized, 53,201 in the layout | 48,096 synthesized, 52,493 placed |
+| Run and commit | signoff-4: RTL a09cc7b, flow a11e9c6, records 008036b; rebuilt by signoff-5 at 57b9245 with equal figures, `SIGNOFF PASS` | signoff-f2 (relayout-3) at 2524987: `SIGNOFF PASS` | signoff-e2 (relayout-3) at e699655: `SIGNOFF PASS` | signoff-g1 at edc3ba2, on the sources before R55: not signed off (slew) |
+| Setup at SS 0.63 V 100 C, 5% OCV: 960 MHz (1,041.6 ps), grade 0.9375 ns | +9.9 ps (TT +159.2, FF +229.0) | +4.3 ps (TT +148.9, FF +201.6) | +0.2 ps (TT +164.3, FF +217.8) | +13.7 ps (TT +130.1, FF +156.4) at 0.9375 ns |
+| Hold at SS and FF | +13.8, +2.9 ps | +8.9, +2.1 ps | +10.5, +1.4 ps | +14.9, +3.7 ps |
+| Cells, about 46,000 | 46,290 synthesized, 50,912 after repair | 48,298 synthesized, 53,293 in the layout | 48,409 synthesized, 53,392 in the layout | 48,096 synthesized, 52,493 placed |
 | Utilization of the scan netlist, 44% (final drop near 48%) | 43.8% (place-6) | 46.6% (relayout-1) | as the final drop | 46.23% (grade-1) |
 | Outline 1.5:1, die 29,000 to 29,120 um2 | 208.98 x 139.32 um, 29,115.1 um2 | frozen to the base | pins, pin order and outline frozen to the final drop | pins, pin order and outline frozen to the final drop |
-| Port registers within 5% of the period of the clock mean | 45.5 ps (limit 52.1) | not read | 41.0 ps | 35.4 ps (limit 46.9) |
-| Load hit latency 5 cycles, array and buffer | 5, 5 | 5, 5 (bench) | 5, 5 | 5, 5 |
-| Throughput, accepted and load bytes a kilocycle (1,000, 16,000) | 1,000, 16,000 | 1,000, 16,000 (bench) | 1,000, 16,000; 1,000 with merging off | 1,000, 16,000; 1,000 with merging off |
-| SLVT at most 32% | 4.05% | not read | 2.86% | 6.15% |
-| IR drop at most 3%, 4 and 0.6 mW a data and tag macro (grade 4.45 and 0.67 mW) | 2.27% VDD, 1.08% VSS | not read | 2.27%, 1.07% | 2.51%, 1.19% |
-| Slew 320 ps, router markers, DRC, LVS | met, 0, clean, clean | 42 pins over at FF after the first route | 47 pins over at FF (worst 347.7 ps), 0, clean, clean | 27 pins over at FF (worst 350.1 ps), 0, clean, clean |
-| Bench runs on RTL and both netlists | 9 of 9 | 9 of 9 on the RTL | 12 of 12 | 12 of 12 |
-| Coverage 90% of lines and branches; mutants 85% of 30, 70% of 20 | 99.75%, 99.48%; 29, 18 | not run | 99.80%, 99.59%; passed | 99.80%, 99.58%; 29, 18 |
+| Port registers within 5% of the period of the clock mean | 45.5 ps (limit 52.1) | 46.3 ps | 49.7 ps | 35.4 ps (limit 46.9) |
+| Load hit latency 5 cycles, array and buffer | 5, 5 | 5, 5 | 5, 5 | 5, 5 |
+| Throughput, accepted and load bytes a kilocycle (1,000, 16,000) | 1,000, 16,000 | 1,000, 16,000 | 1,000, 16,000; 1,000 with merging off | 1,000, 16,000; 1,000 with merging off |
+| SLVT at most 32% | 4.05% | 4.24% | 3.00% | 6.15% |
+| IR drop at most 3%, 4 and 0.6 mW a data and tag macro (grade 4.45 and 0.67 mW) | 2.27% VDD, 1.08% VSS | 2.27%, 1.07% | 2.27%, 1.07% | 2.51%, 1.19% |
+| Slew 320 ps, router markers, DRC, LVS | met, 0, clean, clean | met (worst 280.2 ps), 0, clean, clean | met (worst 296.3 ps), 0, clean, clean | 27 pins over at FF (worst 350.1 ps), 0, clean, clean |
+| Bench runs on RTL and both netlists | 9 of 9 | 9 of 9 | 12 of 12 | 12 of 12 |
+| Coverage 90% of lines and branches; mutants 85% of 30, 70% of 20 | 99.75%, 99.48%; 29, 18 | 99.80%, 99.58%; 28, 17 | 99.80%, 99.59%; 28, 17 | 99.80%, 99.58%; 29, 18 |
 
 The macros' timing views are typical-only fakeram views, so every timing figure that
 involves a macro is an estimate.
@@ -44,21 +46,20 @@ Releases 1.0 (base and final drop) and 1.1 (adding ECO 1) are tagged `v1.0` at 5
 `v1.1` at 8676f31, and `signoff run --release` passed on every configuration of each
 (records release-1.0 and release-1.1). Review row R55 then found that the final drop's
 scheduler let fills overtake a store that waits for room, in the final drop and in ECO 1
-with `CTRL[3]` = 0. The mend (c3d7a27) changes both revisions' RTL, so neither released
-layout stands for the current sources, and neither revision is signed off again yet
-(relayout-1). The ECO 1 revision's new layout fails sign-off only on slew at FF, and the
-final drop's new layout is not finished. The base revision, rebuilt from an empty build
-folder, signed off again with signoff-4's figures (signoff-5). Release 1.2, the
-1,066 MHz grade, is deferred, and its sources follow the ECO 1 sources. RTL freeze is at
-a09cc7b, and since then an RTL change needs a reason from a report, a review or a failing
-test.
+with `CTRL[3]` = 0. The mend (c3d7a27) changes both revisions' RTL, so both were laid out
+again from synthesis with a fanout bound in the placement's repair (`flow/final_drop.mk`),
+and both sign off again: ECO 1 in run signoff-e2 and the final drop in run signoff-f2
+(relayout-3). The base revision signs off unchanged (signoff-5). No release after 1.1 has
+been tagged. Release 1.2, the 1,066 MHz grade, is deferred, and its sources follow the ECO 1
+sources. RTL freeze is at a09cc7b, and since then an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Open items
 
-- Slew at FF on the chunk-select buffer trees (relayout-1). Global routing reads these nets far under the limit (201 ps for one that extracts at 330 ps), so the repairs before the route leave buffers with 80 to 141 loads. The slew repair stage (`flow/slew_split.tcl`, `ROUTE_SLEW_REPAIR = 1` for the final drop, ECO 1 and the grade) splits each violating net and routes the bank again, but that route moved another net of the tree from 287.7 to 347.7 ps in ECO 1 (47 pins over). A split at the limit is therefore not enough. The final drop and ECO 1 now bound fanout at 64 and aim 20% under the limit in the placement's repair (`flow/final_drop.mk`). That reads -7.1 and -5.2 ps of setup at global route, with no overflow (relayout-2). It is not routed yet, so whether it removes the slew misses is not known.
-- The final drop's current RTL has no finished layout. After its slew stage, the timing ECO needed a hold buffer and started the router on the routed bank, which reworks it, and that run was stopped (relayout-1).
+- Slew at FF on high-fanout nets: global routing reads a net of many loads far under its extraction (201 ps for one of 141 loads that extracts at 330 ps, relayout-1), so the final drop and ECO 1 bound fanout at 64 and aim 20% under the slew limit in the placement's repair (`flow/final_drop.mk`). In relayout-3 no pin of either revision was over the limit after extraction (worst 296.3 ps at SS in ECO 1), and the slew repair stage (`flow/slew_split.tcl`) found nothing to split. The bound costs setup before the ECO: -10.5 ps at SS on both first routes. The check of slew on global-route parasitics before the route was an ad hoc session, not a flow stage. The grade's flow has no bound, and its slew rows stay pending.
 - The 1,066 MHz grade is not signed off, and its sources changed with R55. Its run signoff-g1, on the sources before R55, failed only on slew at FF.
 - The timing ECO's last fallback (sizing and hold buffers) reroutes the whole bank. A full route with frozen placement is the tried way (eco1-2).
+- The timing ECO reads its own extraction. On the final drop it read +1.0 ps of setup at SS where sign-off read -0.9 ps on one path (rst_n to `axi_rdata[23]`), so the final drop's ECO repairs setup to 5 ps (`flow/final_drop.mk`). Why the two readings differ was not read. ECO 1 keeps the margin of 0, under which it signed off with the ECO's own figure.
 - The grade's functional SDC is a copy of the released one with the grade's period and the `scan_in` setup cut, because a variable in the released file would change the 960 MHz revisions' synthesis hash and rebuild the base revision. The grade's hold at FF has 3.7 ps of margin (signoff-g1).
 - Sign-off adds each macro's clock power to the specification's, so the IR figures are pessimistic (3.33 mW a tag macro, 6.77 mW a data macro, ir-copies).
 - Only the gate-level runs start from random values, so a bench variable without a start value fails only there (signoff-f1).
@@ -66,9 +67,10 @@ test.
 - `change_before_fill_victim` accepts either order, but the design takes the store first, so the fill-first expectations never run.
 - The Murphi models leave out parts of each revision ([model/murphi/README.rst](model/murphi/README.rst)), and one final-drop rule rests on a case worked by hand.
 - The bench never runs shift mode or a counter wrap, and runs `WAYS` = 3 only for the held-wait cases (`make final-bench-ways3`, `final-eco1-bench-ways3`, outside sign-off), since the case files are made for four ways. `scripts/scan_shift.py` shifts the chains on the netlist instead.
+- The held-wait cases check the order of the answers, not how long the store waits, and the fill stream case offers eight fills, where a stream of thirty (432 to 462 cycles) was the case to cover.
 - Port register skew and the load latency are held by `signoff`'s clocks check and goals, with no script of ours.
-- Base hold at FF has 2.9 ps of margin, and its port flops sit 6.6 ps under their limit (signoff-4). ECO 1 has 4.2 ps of setup at SS and 2.0 ps of hold at FF (signoff-e1).
-- `make ci` ran 20.0 minutes (1,202 s, exit 0) from a fresh clone at 0f3e875 with an empty HOME (18.3 minutes at 8676f31). It was not rerun locally with the three-way bench builds added at 365c441.
+- Margins are thin. Base hold at FF has 2.9 ps, and its port flops sit 6.6 ps under their limit (signoff-4). ECO 1 has 0.2 ps of setup at SS, 1.4 ps of hold at FF, and its clk port registers sit 48.4 to 49.7 ps from the mean against 52.1 ps (signoff-e2). The final drop's figures are in the table (signoff-f2).
+- `.ci/run` passed from a fresh clone of e699655 with an empty HOME in 1,523 s (exit 0), with the base revision's route running beside it (relayout-3).
 - The final drop's 165 store misses a kilocycle have no bound, since the specification gives none.
 - The LEF and Liberty views are committed under `views/`, and sign-off holds them equal to rebuilt ones.
 - The ECO 1 revision's first layout, a netlist change on the final drop's routed database with the bank routed again with placement frozen (eco1-2), is no longer built, and with it the frozen placement and clock tree against the final drop and the goals on cells moved and added. Its scripts (`flow/eco1.tcl`, `eco1_locate.py`, `eco1_reference.tcl`, `eco1_patch.tcl`, `eco1_patch.v`, `eco1_patch_cells.py`, `eco1_route.tcl`, `eco1_full_route.tcl`, `eco1_picture.tcl`) stay in the tree and run with `make layout-final-eco1` at 129cc64.
