@@ -141,4 +141,5 @@ CI
 --
 
 ``.ci/run`` from a fresh clone of e699655 with an empty HOME, while the base revision's
-route ran beside it at 8 threads: exit 0 after 1,523 s.
+route ran beside it at 8 threads: exit 0 after 1,523 s. From a fresh clone of 59eb381, with the machine
+otherwise idle: exit 0 after 1,253 s.
