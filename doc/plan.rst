@@ -1122,6 +1122,12 @@ Case                                        Items  What it does
                                                    those gaps; V's eviction carries the stored
                                                    bytes, and a late fill in the bank at the pick
                                                    or during the eviction is dropped
+``store_slots``                             --     ``st_ready`` held low while stores to the
+                                                   buffered set arrive every cycle: four are
+                                                   taken on consecutive cycles and the fifth
+                                                   waits; then twelve such stores with
+                                                   ``st_ready`` low for one cycle among them,
+                                                   taken one a cycle
 ``held_line_reset_core``                    R21    ``rst_n`` with held lines and with a store
                                                    waiting, then the lines' fills and a store to
                                                    one of them
@@ -1444,6 +1450,14 @@ the pipeline above cycle by cycle with its tables. Their counterexamples become 
 cases named ``murphi_*``. The self-checking testbench is written from the interface
 document, and its workload run holds one load, or one store to the buffered set, every
 cycle for at least 1,000 cycles.
+
+The bench checks the outstanding limits from both sides. ``req_ready`` high with six loads
+or four stores outstanding fails any run, and ``req_ready`` low during the workload run's
+stream fails that run, which needs all six load slots. The directed case ``store_slots``,
+which every revision runs, needs all four store slots. With ``st_ready`` held low, four
+stores to the buffered set must be taken on four consecutive cycles while the fifth waits.
+In a stream of twelve such stores, one cycle of ``st_ready`` low must leave ``req_ready``
+high, so the stream is still taken one store a cycle.
 
 The final drop's bench adds the directed cases listed in the final drop section. Among
 them, ``held_line_across_other_fill`` covers the held-line records: a store miss to line

@@ -893,6 +893,36 @@ def outstanding_limits(script):
     script.check_counters()
 
 
+def store_slots(script):
+    # Four stores may be outstanding ("Flow control and latency" in the interface document). With
+    # st_ready held low, four stores to the buffered set are taken on four consecutive cycles and
+    # the fifth waits. In a stream of stores to the buffered set, one cycle of st_ready low leaves
+    # req_ready high, so the stream is taken one store a cycle throughout.
+    script.case("store_slots")
+    lines = fill_set(script, 58, (EXCLUSIVE, EXCLUSIVE))
+    script.store(lines[0], 0)
+    script.quiet()
+    assert script.bank.buffer_set == 58
+    script.ready(HOLD_STORE)
+    script.store(lines[1], 1)
+    for index in range(1, 4):
+        script.store(lines[index & 1], (index + 1) & 3, after_request=1)
+    script.store(lines[0], 1)
+    script.wait(12)
+    script.ready(0)
+    script.quiet()
+    script.store(lines[0], 0)
+    for index in range(1, 12):
+        script.store(lines[index & 1], index & 3, after_request=1)
+    # st_ready falls for one cycle six cycles after the twelve are queued, in mid-stream
+    script.wait(6)
+    script.ready(HOLD_STORE)
+    script.wait(1)
+    script.ready(0)
+    script.quiet()
+    script.check_counters()
+
+
 def murphi_refetch_while_fill_in_flight(script):
     script.case("murphi_refetch_while_fill_in_flight")
     line = script.new_line(45)
@@ -1209,6 +1239,7 @@ DIRECTED = (
     change_before_writeback,
     change_before_fill_victim,
     second_fill_of_held_line,
+    store_slots,
 )
 
 
@@ -2225,6 +2256,7 @@ FINAL_DIRECTED = (
     murphi_swapped_store_waits_for_record,
     stale_fill_before_store_to_its_line,
     murphi_stale_fill_waiting_at_pick,
+    store_slots,
 )
 
 

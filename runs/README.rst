@@ -83,6 +83,8 @@ Records:
   repair at both corners, and global routing
 * ``route-1.rst``: detailed routing of grt-1, stopped before it converged
 * ``function-2.rst``: coverage and mutants after the fill-drop change
+* ``function-3.rst``: the directed case ``store_slots``, which tests the store limit from
+  below, the fault that it catches, and the function checks of all three revisions with it
 * ``signoff-1.rst``: the first sign-off run, on the global route of grt-2 taken through
   the router's first pass only
 * ``signoff-2.rst``: the full detailed route of grt-2 and the sign-off run on it

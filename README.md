@@ -49,10 +49,13 @@ scheduler let fills overtake a store that waits for room, in the final drop and 
 with `CTRL[3]` = 0. The mend (c3d7a27) changes both revisions' RTL, so both were laid out
 again from synthesis with a fanout bound in the placement's repair (`flow/final_drop.mk`),
 and both sign off again: ECO 1 in run signoff-e2 and the final drop in run signoff-f2
-(relayout-3). The base revision signs off unchanged (signoff-5). No release after 1.1 has
-been tagged. Release 1.2, the 1,066 MHz grade, is deferred, and its sources follow the ECO 1
-sources. RTL freeze is at a09cc7b, and since then an RTL change needs a reason from a
-report, a review or a failing test.
+(relayout-3). The base revision signs off unchanged (signoff-5). The directed case
+`store_slots`, which tests the store limit from below, came after those runs (function-3).
+With it, the function checks (`make test`, `test-final`, `test-final-eco1`) pass on all three
+revisions with the same figures. No release after 1.1 has been tagged. Release 1.2, the
+1,066 MHz grade, is deferred, and its sources follow the ECO 1 sources. RTL freeze is at
+a09cc7b, and since then an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Open items
 
@@ -63,6 +66,7 @@ report, a review or a failing test.
 - The grade's functional SDC is a copy of the released one with the grade's period and the `scan_in` setup cut, because a variable in the released file would change the 960 MHz revisions' synthesis hash and rebuild the base revision. The grade's hold at FF has 3.7 ps of margin (signoff-g1).
 - Sign-off adds each macro's clock power to the specification's, so the IR figures are pessimistic (3.33 mW a tag macro, 6.77 mW a data macro, ir-copies).
 - Only the gate-level runs start from random values, so a bench variable without a start value fails only there (signoff-f1).
+- The sign-off runs in the table ran the bench without `store_slots`. Its runs on the netlists and the full sign-off have not been run with it (function-3).
 - Three mutants survive in the base revision and the final drop. By our reasoning none can change an output (function-1).
 - `change_before_fill_victim` accepts either order, but the design takes the store first, so the fill-first expectations never run.
 - The Murphi models leave out parts of each revision ([model/murphi/README.rst](model/murphi/README.rst)), and one final-drop rule rests on a case worked by hand.
