@@ -59,3 +59,6 @@ The bench column counts RTL runs. These figures equal those of signoff-5, signof
 signoff-e2, and the same mutants survive. The bench runs on the netlists (``gatesim``) and
 the full sign-off were not rerun with the new case. This machine's build folder was empty,
 and those runs need each revision's routed database.
+
+``.ci/run`` from a fresh clone of c4aba4e (the commit that adds the case) with an empty HOME
+passed in 1,418 s with exit 0, on an otherwise idle machine.

@@ -74,7 +74,7 @@ test.
 - The held-wait cases check the order of the answers, not how long the store waits, and the fill stream case offers eight fills, where a stream of thirty (432 to 462 cycles) was the case to cover.
 - Port register skew and the load latency are held by `signoff`'s clocks check and goals, with no script of ours.
 - Margins are thin. Base hold at FF has 2.9 ps, and its port flops sit 6.6 ps under their limit (signoff-4). ECO 1 has 0.2 ps of setup at SS, 1.4 ps of hold at FF, and its clk port registers sit 48.4 to 49.7 ps from the mean against 52.1 ps (signoff-e2). The final drop's figures are in the table (signoff-f2).
-- `.ci/run` passed from a fresh clone of 59eb381 with an empty HOME in 1,253 s (exit 0), on an idle machine, and of e699655 in 1,523 s with the base revision's route running beside it (relayout-3).
+- `.ci/run` passed from a fresh clone of c4aba4e, which adds `store_slots`, with an empty HOME in 1,418 s (exit 0) on an otherwise idle machine (function-3). Earlier it passed from a fresh clone of 59eb381 in 1,253 s (relayout-3).
 - The final drop's 165 store misses a kilocycle have no bound, since the specification gives none.
 - The LEF and Liberty views are committed under `views/`, and sign-off holds them equal to rebuilt ones.
 - The ECO 1 revision's first layout, a netlist change on the final drop's routed database with the bank routed again with placement frozen (eco1-2), is no longer built, and with it the frozen placement and clock tree against the final drop and the goals on cells moved and added. Its scripts (`flow/eco1.tcl`, `eco1_locate.py`, `eco1_reference.tcl`, `eco1_patch.tcl`, `eco1_patch.v`, `eco1_patch_cells.py`, `eco1_route.tcl`, `eco1_full_route.tcl`, `eco1_picture.tcl`) stay in the tree and run with `make layout-final-eco1` at 129cc64.
